@@ -1,0 +1,613 @@
+Torusknot-CCM specification
+===========================
+
+Torusknot-CCM is the coherent link credit manager of one socket of a
+four-socket server CPU. It terminates four x16 coherent links, checks and
+decodes their flits, holds remote requests in a 512-entry tracker until the
+socket's mesh completes them, buffers incoming data lines until the mesh takes
+them, and keeps the credits on every link and toward the mesh. The block is
+built on ASAP7 and closed at SS, 0.63 V, 100 C for setup and at FF for hold,
+with 5% OCV.
+
+The names of levels, clocks, modes and ports below are fixed, because the
+sign-off limits use them. Port and register details are in the interface
+document (*Torusknot-CCM interface*); this document gives the operation, the
+rules that the testbench checks and the derivation of every size.
+
+Levels and units
+----------------
+
+There are two levels. ``ccm_port`` terminates one link; it is hardened once
+and placed four times as ``u_port0`` to ``u_port3``, west to east.
+``ccm_top`` holds the shared units and the four partitions, and is the
+delivered block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit (module)
+     - Contents
+   * - ccm_port
+     - receive lanes (``ccm_rx_lane``)
+     - 16 capture flops on rx_fclk and one lane FIFO per lane
+   * - ccm_port
+     - receive link (``ccm_rx_link``)
+     - lane pop, flit assembly, flit lock, CRC-16 check, decode, link state
+   * - ccm_port
+     - ingress queues and credits (``ccm_ingress``)
+     - REQ, SNP and RSP header queues, DAT payload staging, the DAT header
+       queue, granted lines, credits owed to the remote
+   * - ccm_port
+     - transmit link (``ccm_tx_link``)
+     - transmit queues, request store, answer queue, link credits, control
+       field, CRC-16 generation, NULL flits
+   * - ccm_port
+     - transmit lanes (``ccm_tx_lanes``)
+     - 16 lane FIFOs from core_clk to tx_clk, launch flops, tx_fclk
+   * - ccm_port
+     - ring node (``ccm_ring_node``)
+     - register ring stop and the port's registers
+   * - ccm_top
+     - tracker (``ccm_tracker``)
+     - 512 entries in two ``ccm_sram_256x64``, state in flops, two
+       allocations a cycle, posted writes, forwarding queue
+   * - ccm_top
+     - retry queue and credit reservation (``ccm_reservation``)
+     - per-port retry FIFOs with age order, floors and shared pools of
+       tracker entries and data lines
+   * - ccm_top
+     - data buffer and crossbar (``ccm_data_buffer``)
+     - four banks of two ``ccm_sram_64x256``, line free list, 4x4 write
+       crossbar, drain reads
+   * - ccm_top
+     - mesh interface (``ccm_mesh_if``)
+     - mesh-out arbiter by class, mesh-in steering and staging toward the
+       ports
+   * - ccm_top
+     - ring node (``ccm_ring_node``)
+     - top registers, ring ends
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
+only through the wrappers ``ccm_sram_64x256``, ``ccm_sram_256x64``,
+``ccm_clock_gate``, ``ccm_sync`` and ``ccm_reset_sync``.
+
+Parameters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - LANE_FIFO_DEPTH
+     - 4 (4 to 6 allowed)
+     - beats per lane FIFO, receive and transmit
+   * - REQ_CREDITS, SNP_CREDITS, RSP_CREDITS
+     - 8 each
+     - receive places per class and port, and so the credits of each class
+       that a remote can hold
+   * - DAT_GRANTS
+     - 8
+     - granted, unused data lines that a port holds at most (its DAT credits)
+   * - DAT_HDR_DEPTH
+     - 64
+     - DAT header queue entries per port, so data lines that a port holds
+   * - TRACKER_FLOOR
+     - 16
+     - tracker entries kept for each port
+   * - LINE_FLOOR
+     - 16
+     - data lines kept for each port
+   * - TX_REQ_STORE
+     - 8
+     - outgoing requests that a port holds until the remote accepts them
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (top / port)
+     - Period
+     - Reaches
+   * - core_clk / core_clk
+     - 0.888 ns
+     - all core logic, SRAMs, both levels
+   * - pN_rx_fclk / rx_fclk
+     - 1.0 ns
+     - capture flops and lane FIFO write side of port N
+   * - pN_tx_clk / tx_clk
+     - 1.0 ns
+     - transmit lane FIFO read side and launch flops of port N
+   * - pN_tx_fclk / tx_fclk
+     - 1.0 ns, inverted tx_clk
+     - output only, forwarded with pN_tx_data
+   * - ring_clk / ring_clk
+     - 10 ns
+     - ring nodes
+
+All clocks are asynchronous to each other except tx_fclk, which is tx_clk
+inverted through one gate. Every crossing is a Gray-pointer FIFO, a two-flop
+``ccm_sync`` or a request-acknowledge handshake built from ``ccm_sync``.
+
+Resets
+~~~~~~
+
+Every reset is active low, asserted asynchronously and released in its own
+domain by ``ccm_reset_sync`` (two flops with an asynchronous clear). Logic
+uses synchronous resets taken from the synchronizer outputs, because the scan
+flops have no asynchronous reset. A unit that spans two clocks gets the AND of
+both raw resets, synchronized into each of its clocks, so it is one reset
+unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets alone
+     - Minimum length
+   * - core_rst_n
+     - all core_clk logic of the top and the partitions; both sides of every
+       lane FIFO; every link goes down and relocks
+     - 16 ns
+   * - pN_rx_rst_n (rx_rst_n)
+     - both sides of the receive lane FIFOs of port N; the link state of port
+       N (a link reset)
+     - 16 ns
+   * - pN_tx_rst_n (tx_rst_n)
+     - both sides of the transmit lane FIFOs of port N; the link state of
+       port N (a link reset)
+     - 16 ns
+   * - ring_rst_n
+     - ring nodes on the ring_clk side; an access in flight is lost
+     - 40 ns
+
+The minimum lengths cover the two-flop release in the slowest clock of each
+unit (ring_clk aside, 2 ns), the link-reset synchronizer into core_clk and the
+one-cycle flush of the top's per-port state, with a wide margin; 16 ns is what
+the testbench applies as the minimum. A reset shorter than its minimum is not
+supported.
+
+While a unit is in reset, nothing is accepted at the ports behind it.
+mesh_in_ready is low for every port and class while core_rst_n is asserted
+and for port N while its link is not active. Receive beats of port N are
+dropped while either side of its lane FIFOs is in reset. A ring packet
+arriving while ring_rst_n is asserted is dropped.
+
+A link reset of port N, from either PHY reset or from core_rst_n, takes the
+link down (see *Link bring-up and link reset*). Credits both ways restart,
+the port's retry entries and reservations are flushed, its queued answers are
+dropped, its half-written data line and unused granted lines return to the
+free list, its queued REQ headers are dropped, and completions of its accepted
+requests free their tracker entries without being sent. Complete SNP and RSP
+headers and complete data lines that the port already holds are kept and
+drained to the mesh.
+
+Modes
+~~~~~
+
+``func`` is the functional mode. ``shift`` is scan shift at 100 MHz on every
+clock pin, with scan_en and test_mode high. In test_mode every reset
+synchronizer passes its raw reset input, and every clock gate is open while
+scan_en is high. Chains follow clock domains and do not need lockup latches.
+No chain ends on the first stage of a synchronizer, and the reset
+synchronizers are not scanned.
+
+Flit format
+-----------
+
+A flit is 512 bits, sent as beat 0 (bits 255:0) and then beat 1 (bits
+511:256). Lane ``l`` carries bits ``16l+15:16l`` of every beat. Bits are
+numbered within the flit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - crc
+     - CRC-16 of bits 511:16
+   * - 18:16
+     - type
+     - 0 NULL, 1 REQ, 2 SNP, 3 RSP, 4 DAT0 (low half line), 5 DAT1 (high
+       half line); 6 and 7 are errors
+   * - 19
+     - locked
+     - the sender's receiver is locked
+   * - 20
+     - active
+     - the sender's link is active
+   * - 21
+     - resend
+     - REQ only: a resend after a grant, which uses no credit
+   * - 25:22
+     - crd_req
+     - REQ credits returned, 0 to 15
+   * - 29:26
+     - crd_snp
+     - SNP credits returned
+   * - 33:30
+     - crd_rsp
+     - RSP credits returned
+   * - 37:34
+     - crd_dat
+     - DAT credits returned (one a data line)
+   * - 50:38
+     - answer 0
+     - bit 38 valid, 40:39 kind (0 accept, 1 retry, 2 grant), 50:41 tag
+   * - 63:51
+     - answer 1
+     - bit 51 valid, 53:52 kind, 63:54 tag
+   * - 159:64
+     - header
+     - the message header (below); zero in a NULL flit
+   * - 255:160
+     - reserved
+     - sent as zero, ignored on receive
+   * - 511:256
+     - payload
+     - DAT0 and DAT1: half of the 64-byte line; zero otherwise
+
+The CRC is CRC-16/CCITT (x^16 + x^12 + x^5 + 1, initial value 0xFFFF, no
+reflection, no final XOR). Bits 16 to 511 are fed in increasing order, bit 16
+first, so beat 0's share can be taken before beat 1 arrives. The register's
+bit 15 ends up in flit bit 15. An all-zero flit fails the check, so a link
+that sends nothing cannot lock.
+
+A DAT message is two flits, DAT0 and then DAT1 at once after it, both with
+the same header. It uses one DAT credit, taken at DAT0.
+
+Message header
+~~~~~~~~~~~~~~
+
+The header is 96 bits, the same on the link and on the mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 45:0
+     - addr
+     - line address
+   * - 55:46
+     - tag
+     - requester's tag; distinct among one link's outstanding requests
+   * - 61:56
+     - opcode
+     - carried, not decoded
+   * - 63:62
+     - port
+     - on mesh out, the port that received the message; zero on the link
+   * - 72:64
+     - entry
+     - tracker entry: on a forwarded REQ at mesh out, and on a completion at
+       mesh in
+   * - 94:73
+     - attr
+     - carried unchanged for SNP, RSP and DAT; zero on a forwarded REQ
+   * - 95
+     - cmp
+     - mesh in, RSP and DAT: the message completes tracker entry ``entry``
+
+Link bring-up and link reset
+----------------------------
+
+Each port's core side keeps a link state, sent in every flit as locked and
+active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sends
+     - Leaves when
+   * - DOWN
+     - NULL, active 0, locked as the receiver is
+     - receiver locked and the last flit received shows locked 1: to
+       ARMED
+   * - ARMED
+     - NULL, active 1, no credits, no answers
+     - a received flit shows active 1: to ACTIVE
+   * - ACTIVE
+     - messages, credits, answers, active 1
+     - a received flit shows active 0: to DOWN; CRC or type error: to
+       STOPPED
+   * - STOPPED
+     - NULL, active 0, locked 0
+     - only a link reset: to DOWN
+
+A link reset or core reset puts the link in DOWN. The receiver hunts for
+flit alignment after every reset of its lane FIFOs: it checks the CRC of
+every pair of consecutive beats, and locks after two CRC-good flits of type
+NULL in a row at the same alignment. While it hunts, the link stays in DOWN.
+Once locked, the receiver checks every flit at flit boundaries only. A flit
+that fails its CRC, or has type 6 or 7, after lock is dropped and counted in
+CRC_ERRORS, and the link goes to STOPPED. Its credits may have been lost, so
+it stays stopped until the port's next link reset.
+
+Credits are returned only in ACTIVE, and in ACTIVE only once the partner has
+shown active 1, so the partner is in ACTIVE and counting when the first
+credit reaches it. An end that sees its partner go from active 1 to active 0
+takes its own link down, which flushes the same state as a link reset but
+leaves its lane FIFOs running. Any message that arrives while the link is not
+ACTIVE is dropped.
+
+A transmit reset at one end sends the far end beats that fail its CRC, so the
+far end stops and needs its own link reset. A link partner that resets both
+its PHYs together, as the testbench does, brings both ends back.
+
+Credits
+-------
+
+A sender holds credits per class and spends one for each message (a DAT
+message spends one at DAT0; a resend spends none). Credits start at zero
+each time the link goes down and arrive only in credit fields.
+
+The receiver keeps, per class, ``held``: credits given to the sender and
+not yet used. It returns credits as ``owed = places - occupied - held``,
+where ``places`` is REQ_CREDITS, SNP_CREDITS or RSP_CREDITS, and, for DAT,
+the granted unused lines. Each flit returns up to 15 of each class, and
+``held`` grows by what was sent and falls by one at each message. ``held``
+is set to zero when the link goes down.
+
+A REQ place is occupied from the request's arrival until the top reports it
+free: once the accepted request's tracker write is done, or once a retried
+requester is flushed at a link reset. A retried request keeps its place and
+its credit until its resend has been accepted and written, so a port never
+has more requests at the top, retried ones included, than REQ_CREDITS. An SNP
+or RSP place is occupied until the top takes the header. A granted line
+counts as a DAT place until the DAT0 that uses it arrives.
+
+Receive path
+------------
+
+Receive lanes
+~~~~~~~~~~~~~
+
+Each lane captures its 16 bits on the rising rx_fclk edge and writes them into
+its lane FIFO on the next edge. The FIFO has LANE_FIFO_DEPTH slots and Gray
+pointers synchronized through ``ccm_sync``. The write side writes every
+rx_fclk cycle, with no full check, once it has seen the read side out of
+reset through a synchronizer; beats before that are dropped. The core side
+pops all 16 lanes in the same cycle, when every lane shows a beat. Because
+core_clk is 12.5% faster than rx_fclk, the FIFOs never fill: the pop follows
+the write by at most the pointer synchronizer's delay, 2 core cycles plus one
+rx_fclk cycle, about 3 ns, and a slot is rewritten only LANE_FIFO_DEPTH ns
+after it was written. An overflow is an assertion failure.
+
+Receive link and decode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive link registers each popped beat, takes beat 0's share of the CRC
+on arrival, and at beat 1 compares the CRC and decodes the type. Control
+fields (locked, active, credits, answers) are taken from every CRC-good flit
+in DOWN, ARMED and ACTIVE; messages only in ACTIVE. REQ, SNP and RSP headers
+go to their queues. DAT0 takes the next granted line and its payload goes to
+the low half; DAT1 writes the high half of the same line, and the header with
+its line index then enters the DAT header queue.
+
+Ingress queues
+~~~~~~~~~~~~~~
+
+The REQ queue holds REQ_CREDITS headers with their resend flag and is
+bypassed when empty. The SNP and RSP queues hold SNP_CREDITS and RSP_CREDITS
+headers and feed the mesh-out arbiter through the up bus. DAT payload halves
+wait in a staging FIFO of four halves until the top's crossbar takes them.
+The DAT header queue holds DAT_HDR_DEPTH headers, each with its line index, in
+order of arrival; the top reads its head when it drains the port's next line.
+The port asks the top for lines while it holds fewer than DAT_GRANTS granted
+unused lines and its queued headers, granted lines and the line being
+written add up to fewer than DAT_HDR_DEPTH.
+
+Tracker, retry queue and credit reservation
+-------------------------------------------
+
+Accept or retry
+~~~~~~~~~~~~~~~
+
+The tracker has 512 entries; even entries are in one ``ccm_sram_256x64`` and
+odd entries in the other. Each entry holds the request's address, tag,
+opcode and source port (64 bits); its state, source port and an orphan bit
+are in flops. Two allocations are made each cycle, one from the even and one
+from the odd free entries. Even cycles serve ports 0 and 1, odd cycles ports
+2 and 3, so each port is served at least every second cycle.
+
+For each port ``p`` the reservation unit counts ``used[p]``: the entries
+that ``p`` holds plus the entries reserved for its retried requesters. With
+``free`` the unallocated entries (reserved ones included), ``R`` the
+reservations and ``unclaimed[p] = max(0, TRACKER_FLOOR - used[p])``, the
+unit keeps ``free >= sum(unclaimed) + R`` at all times. The shared slack is
+``free - sum(unclaimed) - R``.
+
+- A resend is always accepted, into the entry reserved for it.
+- A new request from ``p`` is accepted if ``used[p] < TRACKER_FLOOR``, or
+  if the shared slack is above zero and no retried requester is waiting.
+- Otherwise it is retried, and ``(p, tag)`` joins p's retry FIFO with an age
+  stamp. The request keeps its REQ place.
+
+When an entry of port ``q`` frees, in this order:
+
+1. if ``q`` is now under its floor and has a retried requester, q's oldest
+   gets a reservation;
+2. else if ``q`` is now under its floor, the entry is kept for q's next
+   request;
+3. else if any requester is waiting, the oldest of all ports gets a
+   reservation;
+4. else the entry joins the shared slack.
+
+Besides, in any cycle in which the shared slack is above zero and a
+requester is waiting, the oldest gets a reservation. A reservation is
+announced by a grant answer to the requester's port, and the resend is
+accepted into the reserved entry. The oldest requester is the retry FIFO head
+with the lowest age stamp. Since each retried request keeps its REQ place,
+a port has at most REQ_CREDITS retried requesters and the retry queue needs
+4 x REQ_CREDITS = 32 places.
+
+Posted writes and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted request is answered at once and its entry write is posted into
+that SRAM's write queue. Each SRAM serves, in order of priority, a completion
+read, a posted write and a forwarding read-back, one access a cycle. A write
+queue needs no more than 32 places, since each waiting write holds a REQ
+place. After its write the request goes to the forwarding queue (8 headers in
+flops) toward the mesh; if that queue is full, the entry is marked for
+forwarding and is read back from the SRAM when a place frees. A request is
+never forwarded before its write, so a completion always reads a written
+entry. The REQ place is freed when the write is done. The order in which
+accepted requests reach the mesh is free.
+
+Completion
+~~~~~~~~~~
+
+A mesh-in RSP or DAT with cmp set names an entry. Its completion read gives
+the address and the tag, which replace those of the mesh header, and the
+message goes to the port named by mesh_in_port; the entry then frees. The
+port, entry and cmp fields are cleared on the link. A completion of an orphan
+entry frees it and is not sent. A completion naming an entry that has not
+been forwarded is dropped.
+
+Link reset at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+In every cycle in which port ``p`` reports its link inactive, the top marks
+every allocated entry of ``p`` orphan, flushes p's retry FIFO and
+reservations and reports their places free, decides any request of ``p``
+already in its pipeline as usual (an accept becomes an orphan entry; a retry
+is flushed at once) and drops answers and completions to ``p``.
+
+Data buffer
+-----------
+
+The buffer has 256 lines of 512 bits in four banks of 64 lines. Line
+``n`` is in bank ``n[7:6]``; each bank is a pair of ``ccm_sram_64x256``,
+low and high halves. A DAT credit is one line. The reservation unit grants
+lines to a port that asks, one line a cycle over all ports, from the port's
+floor (LINE_FLOOR) or from the shared lines (``free - sum of unclaimed
+floors``), rotating over banks to spread the writes.
+
+The crossbar takes each port's staged half and writes it into the half SRAM
+of its line's bank. Writes go before drain reads; ports that want the same
+SRAM in one cycle are served round robin. Because one port alternates low and
+high halves and sends a half at most every 2 ns, each half SRAM sees at most
+four writes in 4.5 core cycles, so a port's half waits at most three cycles
+and its staging never holds more than three halves.
+
+The top drains each port's lines in order of arrival. It reads the line
+named by the port's DAT header queue head (both SRAMs of the bank in one
+cycle), pops the header, and offers the line to the mesh as one 512-bit DAT
+flit. The line returns to the free list when the mesh takes it. The port
+returns unused granted lines, and a half-written line, on a link reset.
+
+Mesh interface
+--------------
+
+Mesh out carries one flit a cycle, of class REQ (forwarded requests), SNP
+and RSP (from the ports' queues) or DAT (drained lines). A transfer happens
+when mesh_out_valid is high and mesh_out_ready of its class is high. The
+arbiter serves the classes round robin among those ready, and the ports round
+robin within a class, so RSP and DAT never wait behind REQ.
+
+Mesh in carries one message a cycle toward a port. A transfer happens when
+mesh_in_valid is high and mesh_in_ready for its port and class is high.
+mesh_in_ready is high while the top's staging for that port and class has
+room for every message already accepted, and the port's link is active. A
+DAT message crosses the down bus as two halves.
+
+Transmit path
+-------------
+
+Transmit link
+~~~~~~~~~~~~~
+
+The transmit link builds one flit every 2 ns, since the core side writes a
+beat each time a transmit lane FIFO slot frees. It chooses, in order, an RSP,
+the second flit of a DAT message, a DAT0, an SNP, a REQ resend and a new
+REQ, each only with a credit of its class (a resend needs none), and
+otherwise a NULL flit. Every flit carries the link state, the credits owed,
+and up to two answers from the answer queue (16 places: each request has at
+most a retry and a grant waiting). An answer is registered straight into the
+next flit's control field and the CRC is corrected for the control field as
+the flit is written into the lane FIFOs.
+
+Outgoing requests from the mesh stay in the request store (TX_REQ_STORE
+entries) until the remote accepts them. A retry answer marks the entry
+retried, a grant marks it for resend, and an accept frees it. mesh_in_ready
+for REQ is high while the store has a free entry.
+
+Transmit lanes
+~~~~~~~~~~~~~~
+
+Each lane FIFO is written by the core side and read on tx_clk. After a
+transmit reset the read side waits once for the synchronized write pointer
+to show LANE_FIFO_DEPTH/2 beats, then pops every tx_clk cycle with no empty
+check. The core side writes whenever its synchronized read pointer shows a
+free slot, NULL flits when it has nothing else. A slot is rewritten at most
+2.7 ns after it is read and read again 4 ns after at depth 4. The launch
+flops drive pN_tx_data on the rising tx_clk edge, and tx_fclk is tx_clk
+inverted through a gate placed at the same clock leaf. An underflow (a read
+of an unwritten slot) is an assertion failure.
+
+Accept-or-retry budget
+----------------------
+
+From the cycle in which a request's last beat leaves the lane FIFOs to the
+cycle in which its answer's beat 0 is written into the same port's transmit
+lane FIFOs, at most 12 core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Step
+   * - 0
+     - port
+     - last beat into the beat register
+   * - 1
+     - port
+     - CRC over beat 1, compare, decode
+   * - 2
+     - port
+     - up-bus output register (REQ queue bypassed when empty)
+   * - 3
+     - top
+     - input register at the tracker
+   * - 4-5
+     - top
+     - allocation, accept or retry, posted write
+   * - 6
+     - top
+     - down-bus output register
+   * - 7
+     - port
+     - answer into the next flit's control field
+   * - 8-11
+     - port
+     - written with the next free flit slot
+
+Ring and registers
+------------------
+
+The register ring runs on ring_clk from ring_in to u_port0, u_port1, u_port2,
+u_port3 and the top's node to ring_out. A packet is six bytes on consecutive
+cycles with ring_in_valid high. Each node stores a whole packet, and if the
+packet is addressed to it, performs the access in the core_clk domain through
+a request-acknowledge handshake before sending the packet on. The format and
+register map are in the interface document.
+
+Verification
+------------
+
+The testbench drives all four links as their remote ends, the mesh and the
+ring, and checks every output against a reference model written from this
+document. Its workload run keeps all four ports at line rate with REQ, SNP,
+RSP and DAT messages in equal numbers, the mesh always ready and completing
+every forwarded request, and prints ``FIGURE mesh_flits_per_kcycle N``.
