@@ -1,0 +1,492 @@
+// Mesh interface. Mesh out loads one flit a cycle into the output register,
+// choosing the class round robin among those with a flit and a ready seen last
+// cycle, and the port round robin within SNP and RSP. Mesh in registers every
+// message, sends RSP and DAT completions through the tracker lookup, and stages
+// them per port and class: one REQ, one SNP, two RSP and one DAT line. Each
+// mesh_in_ready bit is registered and stays high only while its staging can
+// take every accepted message plus one.
+module ccm_mesh_if (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              scan_en,
+
+    input  logic [3:0]        up_link_active,
+
+    output logic              mesh_out_valid,
+    output logic [1:0]        mesh_out_class,
+    output logic [95:0]       mesh_out_hdr,
+    output logic [511:0]      mesh_out_data,
+    input  logic [3:0]        mesh_out_ready,
+
+    input  logic              mesh_in_valid,
+    input  logic [1:0]        mesh_in_class,
+    input  logic [1:0]        mesh_in_port,
+    input  logic [95:0]       mesh_in_hdr,
+    input  logic [511:0]      mesh_in_data,
+    output logic [15:0]       mesh_in_ready,
+
+    input  logic [3:0]        up_snp_valid,
+    input  logic [3:0][95:0]  up_snp_hdr,
+    output logic [3:0]        up_snp_ready,
+    input  logic [3:0]        up_rsp_valid,
+    input  logic [3:0][95:0]  up_rsp_hdr,
+    output logic [3:0]        up_rsp_ready,
+
+    input  logic              fwd_valid,
+    input  logic [95:0]       fwd_hdr,
+    output logic              fwd_ready,
+
+    input  logic              drain_valid,
+    input  logic [95:0]       drain_hdr,
+    input  logic [511:0]      drain_data,
+    output logic              drain_ready,
+
+    output logic              cmp_valid,
+    output logic [8:0]        cmp_entry,
+    input  logic              cmp_done_valid,
+    input  logic [45:0]       cmp_done_addr,
+    input  logic [9:0]        cmp_done_tag,
+    input  logic              cmp_done_drop,
+
+    output logic [3:0]        down_req_valid,
+    output logic [3:0][95:0]  down_req_hdr,
+    input  logic [3:0]        down_req_ready,
+    output logic [3:0]        down_snp_valid,
+    output logic [3:0][95:0]  down_snp_hdr,
+    input  logic [3:0]        down_snp_ready,
+    output logic [3:0]        down_rsp_valid,
+    output logic [3:0][95:0]  down_rsp_hdr,
+    input  logic [3:0]        down_rsp_ready,
+    output logic [3:0]        down_dat_valid,
+    output logic [3:0][95:0]  down_dat_hdr,
+    output logic [3:0]        down_dat_half,
+    output logic [3:0][255:0] down_dat_data,
+    input  logic [3:0]        down_dat_ready,
+
+    output logic [31:0]       mesh_out_flits
+);
+
+    localparam int PORTS = 4;
+    localparam int CLASS_REQ = 0;
+    localparam int CLASS_SNP = 1;
+    localparam int CLASS_RSP = 2;
+    localparam int CLASS_DAT = 3;
+
+    // ------------------------------------------------------------------
+    // Mesh out sources
+    // ------------------------------------------------------------------
+
+    logic              req_valid;
+    logic [95:0]       req_hdr;
+    logic              req_pop;
+
+    ccm_skid_buffer #(
+        .WIDTH(96)
+    ) u_req_buffer (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .in_valid (fwd_valid),
+        .in_data  (fwd_hdr),
+        .in_ready (fwd_ready),
+        .out_valid(req_valid),
+        .out_data (req_hdr),
+        .out_pop  (req_pop)
+    );
+
+    // One header per port and class; a port's link brings one every two cycles at most
+    logic [PORTS-1:0]       snp_full;
+    logic [95:0]            snp_hdr [PORTS];
+    logic [PORTS-1:0]       snp_pop;
+    logic [PORTS-1:0]       rsp_full;
+    logic [95:0]            rsp_hdr [PORTS];
+    logic [PORTS-1:0]       rsp_pop;
+    logic [PORTS-1:0]       snp_accept;
+    logic [PORTS-1:0]       rsp_accept;
+    logic [PORTS-1:0]       snp_full_next;
+    logic [PORTS-1:0]       rsp_full_next;
+
+    always_comb begin
+        for (int p = 0; p < PORTS; p++) begin
+            snp_accept[p] = up_snp_valid[p] && up_snp_ready[p];
+            rsp_accept[p] = up_rsp_valid[p] && up_rsp_ready[p];
+            snp_full_next[p] = snp_accept[p] || (snp_full[p] && !snp_pop[p]);
+            rsp_full_next[p] = rsp_accept[p] || (rsp_full[p] && !rsp_pop[p]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snp_full <= '0;
+            rsp_full <= '0;
+            up_snp_ready <= '0;
+            up_rsp_ready <= '0;
+        end else begin
+            snp_full <= snp_full_next;
+            rsp_full <= rsp_full_next;
+            up_snp_ready <= ~snp_full_next;
+            up_rsp_ready <= ~rsp_full_next;
+        end
+    end
+
+    for (genvar p = 0; p < PORTS; p++) begin : gen_source
+        logic        snp_clk;
+        logic        rsp_clk;
+        logic [95:0] snp_q;
+        logic [95:0] rsp_q;
+
+        ccm_clock_gate u_snp_gate (
+            .clk        (clk),
+            .enable     (snp_accept[p]),
+            .test_enable(scan_en),
+            .gated_clk  (snp_clk)
+        );
+
+        ccm_clock_gate u_rsp_gate (
+            .clk        (clk),
+            .enable     (rsp_accept[p]),
+            .test_enable(scan_en),
+            .gated_clk  (rsp_clk)
+        );
+
+        always_ff @(posedge snp_clk) begin
+            snp_q <= {up_snp_hdr[p][95:64], 2'(p), up_snp_hdr[p][61:0]};
+        end
+
+        always_ff @(posedge rsp_clk) begin
+            rsp_q <= {up_rsp_hdr[p][95:64], 2'(p), up_rsp_hdr[p][61:0]};
+        end
+
+        assign snp_hdr[p] = snp_q;
+        assign rsp_hdr[p] = rsp_q;
+    end
+
+    // ------------------------------------------------------------------
+    // Mesh out arbiter and output register
+    // ------------------------------------------------------------------
+
+    logic [3:0]             ready_seen;
+    logic                   out_load;
+    logic [3:0]             class_request;
+    logic [3:0]             class_grant;
+    logic [PORTS-1:0]       snp_grant;
+    logic [PORTS-1:0]       rsp_grant;
+    logic [1:0]             next_class;
+    logic [95:0]            next_hdr;
+    logic                   out_taken;
+    logic                   taken_seen;
+
+    // Only the load enable uses the ready pins; the choice uses last cycle's ready
+    assign out_taken = mesh_out_valid && mesh_out_ready[mesh_out_class];
+    assign out_load = !mesh_out_valid || out_taken;
+
+    always_comb begin
+        class_request[CLASS_REQ] = req_valid && ready_seen[CLASS_REQ];
+        class_request[CLASS_SNP] = (|snp_full) && ready_seen[CLASS_SNP];
+        class_request[CLASS_RSP] = (|rsp_full) && ready_seen[CLASS_RSP];
+        class_request[CLASS_DAT] = drain_valid && ready_seen[CLASS_DAT];
+    end
+
+    ccm_rr_arbiter #(
+        .WIDTH(4)
+    ) u_class_arbiter (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .request(class_request),
+        .advance(out_load),
+        .grant  (class_grant)
+    );
+
+    ccm_rr_arbiter #(
+        .WIDTH(PORTS)
+    ) u_snp_arbiter (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .request(snp_full),
+        .advance(out_load && class_grant[CLASS_SNP]),
+        .grant  (snp_grant)
+    );
+
+    ccm_rr_arbiter #(
+        .WIDTH(PORTS)
+    ) u_rsp_arbiter (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .request(rsp_full),
+        .advance(out_load && class_grant[CLASS_RSP]),
+        .grant  (rsp_grant)
+    );
+
+    always_comb begin
+        req_pop = out_load && class_grant[CLASS_REQ];
+        drain_ready = out_load && class_grant[CLASS_DAT];
+        snp_pop = snp_grant & {PORTS{out_load && class_grant[CLASS_SNP]}};
+        rsp_pop = rsp_grant & {PORTS{out_load && class_grant[CLASS_RSP]}};
+
+        next_class = '0;
+        next_hdr = '0;
+        if (class_grant[CLASS_REQ]) begin
+            next_class = 2'(CLASS_REQ);
+            next_hdr = req_hdr;
+        end
+        if (class_grant[CLASS_SNP]) begin
+            next_class = 2'(CLASS_SNP);
+            for (int p = 0; p < PORTS; p++) begin
+                next_hdr = next_hdr | ({96{snp_grant[p]}} & snp_hdr[p]);
+            end
+        end
+        if (class_grant[CLASS_RSP]) begin
+            next_class = 2'(CLASS_RSP);
+            for (int p = 0; p < PORTS; p++) begin
+                next_hdr = next_hdr | ({96{rsp_grant[p]}} & rsp_hdr[p]);
+            end
+        end
+        if (class_grant[CLASS_DAT]) begin
+            next_class = 2'(CLASS_DAT);
+            next_hdr = drain_hdr;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ready_seen <= '0;
+            mesh_out_valid <= 1'b0;
+            taken_seen <= 1'b0;
+            mesh_out_flits <= '0;
+        end else begin
+            ready_seen <= mesh_out_ready;
+            if (out_load) begin
+                mesh_out_valid <= |class_grant;
+            end
+            taken_seen <= out_taken;
+            mesh_out_flits <= mesh_out_flits + 32'(taken_seen);
+        end
+    end
+
+    // The gate enable is the only logic behind the mesh_out_ready pins
+    logic out_clk;
+
+    ccm_clock_gate u_out_gate (
+        .clk        (clk),
+        .enable     (out_load),
+        .test_enable(scan_en),
+        .gated_clk  (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        mesh_out_class <= next_class;
+        mesh_out_hdr <= next_hdr;
+        mesh_out_data <= class_grant[CLASS_DAT] ? drain_data : '0;
+    end
+
+    // ------------------------------------------------------------------
+    // Mesh in register
+    // ------------------------------------------------------------------
+
+    logic [15:0]  ready_q;
+    logic         in_valid;
+    logic [1:0]   in_class;
+    logic [1:0]   in_port;
+    // The header's port field is not used on mesh in, mesh_in_port names the port
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [95:0]  in_hdr;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [511:0] in_data;
+
+    // The ready flops are cleared by the next edge; the gate keeps ready low
+    // from the moment core_rst_n is asserted
+    assign mesh_in_ready = ready_q & {16{rst_n}};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+        end else begin
+            in_valid <= mesh_in_valid && ready_q[{mesh_in_port, mesh_in_class}];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        in_class <= mesh_in_class;
+        in_port <= mesh_in_port;
+        in_hdr <= mesh_in_hdr;
+        in_data <= mesh_in_data;
+    end
+
+    // ------------------------------------------------------------------
+    // Steering and completion lookup
+    // ------------------------------------------------------------------
+
+    logic        in_completes;
+    logic [95:0] link_hdr;
+    logic [3:0]  push [PORTS];
+
+    always_comb begin
+        in_completes = in_class[1] && in_hdr[95];
+        cmp_valid = in_valid && in_completes;
+        cmp_entry = in_hdr[72:64];
+        // Port, entry and cmp are zero on the link
+        link_hdr = {1'b0, in_hdr[94:73], 9'd0, 2'd0, in_hdr[61:0]};
+        for (int p = 0; p < PORTS; p++) begin
+            for (int c = 0; c < 4; c++) begin
+                push[p][c] = in_valid && (in_port == 2'(p)) && (in_class == 2'(c)) && up_link_active[p];
+            end
+        end
+    end
+
+    // The tracker answers exactly three cycles after the lookup
+    logic [2:0]       lookup_issued;
+    logic [2:0]       lookup_valid;
+    logic [2:0][1:0]  lookup_port;
+    logic [2:0]       lookup_dat;
+    logic [PORTS-1:0] complete_rsp;
+    logic [PORTS-1:0] complete_dat;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_issued <= '0;
+            lookup_valid <= '0;
+        end else begin
+            lookup_issued <= {lookup_issued[1:0], cmp_valid};
+            lookup_valid[0] <= cmp_valid && up_link_active[in_port];
+            lookup_valid[1] <= lookup_valid[0] && up_link_active[lookup_port[0]];
+            lookup_valid[2] <= lookup_valid[1] && up_link_active[lookup_port[1]];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        lookup_port <= {lookup_port[1:0], in_port};
+        lookup_dat <= {lookup_dat[1:0], in_class[0]};
+    end
+
+    always_comb begin
+        for (int p = 0; p < PORTS; p++) begin
+            complete_rsp[p] = lookup_valid[2] && (lookup_port[2] == 2'(p)) && !lookup_dat[2] && up_link_active[p];
+            complete_dat[p] = lookup_valid[2] && (lookup_port[2] == 2'(p)) && lookup_dat[2] && up_link_active[p];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Staging toward the ports
+    // ------------------------------------------------------------------
+
+    logic [1:0]                 stage_count [PORTS][4];
+    logic [PORTS-1:0]           flush;
+
+    assign flush = ~up_link_active;
+
+    for (genvar p = 0; p < PORTS; p++) begin : gen_port
+
+        ccm_mesh_in_stage #(
+            .DEPTH(1)
+        ) u_req_stage (
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .scan_en      (scan_en),
+            .flush        (flush[p]),
+            .push         (push[p][CLASS_REQ]),
+            .push_hdr     (link_hdr),
+            .push_pending (1'b0),
+            .complete     (1'b0),
+            .complete_drop(1'b0),
+            .complete_addr(46'd0),
+            .complete_tag (10'd0),
+            .out_valid    (down_req_valid[p]),
+            .out_hdr      (down_req_hdr[p]),
+            .out_ready    (down_req_ready[p]),
+            .count_next   (stage_count[p][CLASS_REQ])
+        );
+
+        ccm_mesh_in_stage #(
+            .DEPTH(1)
+        ) u_snp_stage (
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .scan_en      (scan_en),
+            .flush        (flush[p]),
+            .push         (push[p][CLASS_SNP]),
+            .push_hdr     (link_hdr),
+            .push_pending (1'b0),
+            .complete     (1'b0),
+            .complete_drop(1'b0),
+            .complete_addr(46'd0),
+            .complete_tag (10'd0),
+            .out_valid    (down_snp_valid[p]),
+            .out_hdr      (down_snp_hdr[p]),
+            .out_ready    (down_snp_ready[p]),
+            .count_next   (stage_count[p][CLASS_SNP])
+        );
+
+        ccm_mesh_in_stage #(
+            .DEPTH(2)
+        ) u_rsp_stage (
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .scan_en      (scan_en),
+            .flush        (flush[p]),
+            .push         (push[p][CLASS_RSP]),
+            .push_hdr     (link_hdr),
+            .push_pending (in_completes),
+            .complete     (complete_rsp[p]),
+            .complete_drop(cmp_done_drop),
+            .complete_addr(cmp_done_addr),
+            .complete_tag (cmp_done_tag),
+            .out_valid    (down_rsp_valid[p]),
+            .out_hdr      (down_rsp_hdr[p]),
+            .out_ready    (down_rsp_ready[p]),
+            .count_next   (stage_count[p][CLASS_RSP])
+        );
+
+        ccm_mesh_in_line_stage u_dat_stage (
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .scan_en      (scan_en),
+            .flush        (flush[p]),
+            .push         (push[p][CLASS_DAT]),
+            .push_hdr     (link_hdr),
+            .push_data    (in_data),
+            .push_pending (in_completes),
+            .complete     (complete_dat[p]),
+            .complete_drop(cmp_done_drop),
+            .complete_addr(cmp_done_addr),
+            .complete_tag (cmp_done_tag),
+            .out_valid    (down_dat_valid[p]),
+            .out_hdr      (down_dat_hdr[p]),
+            .out_half     (down_dat_half[p]),
+            .out_data     (down_dat_data[p]),
+            .out_ready    (down_dat_ready[p]),
+            .count_next   (stage_count[p][CLASS_DAT])
+        );
+
+    end
+
+    // A transfer may happen in any cycle in which ready is high, so a high
+    // ready counts as one more message on the way. RSP stages two messages,
+    // every other class one.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ready_q <= '0;
+        end else begin
+            for (int p = 0; p < PORTS; p++) begin
+                for (int c = 0; c < 4; c++) begin
+                    ready_q[4*p+c] <= up_link_active[p]
+                                   && ((3'(stage_count[p][c]) + 3'(ready_q[4*p+c])) < ((c == CLASS_RSP) ? 3'd2 : 3'd1));
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (cmp_done_valid == lookup_issued[2]);
+            for (int p = 0; p < PORTS; p++) begin
+                assert (!(snp_accept[p] && snp_full[p] && !snp_pop[p]));
+                assert (!(rsp_accept[p] && rsp_full[p] && !rsp_pop[p]));
+            end
+        end
+    end
+
+endmodule
