@@ -310,8 +310,8 @@ active.
      - Leaves when
    * - DOWN
      - NULL, active 0, locked as the receiver is
-     - receiver locked and the last flit received shows locked 1: to
-       ARMED
+     - at least 64 flits (128 ns) after entering DOWN, receiver locked and
+       the last flit received shows locked 1: to ARMED
    * - ARMED
      - NULL, active 1, no credits, no answers
      - a received flit shows active 1: to ACTIVE
@@ -331,6 +331,12 @@ Once locked, the receiver checks every flit at flit boundaries only. A flit
 that fails its CRC, or has type 6 or 7, after lock is dropped and counted in
 CRC_ERRORS, and the link goes to STOPPED. Its credits may have been lost, so
 it stays stopped until the port's next link reset.
+
+An end that enters DOWN stays there for 64 flits and ignores the partner's
+state fields meanwhile. That is longer than the link's round trip, so flits
+that the partner sent before it saw the DOWN cannot carry either end into a
+new ACTIVE on stale state. Credits and answers are taken only in ACTIVE;
+locked and active are taken from every CRC-good flit.
 
 Credits are returned only in ACTIVE, and in ACTIVE only once the partner has
 shown active 1, so the partner is in ACTIVE and counting when the first
@@ -362,7 +368,11 @@ free: once the accepted request's tracker write is done, or once a retried
 requester is flushed at a link reset. A retried request keeps its place and
 its credit until its resend has been accepted and written, so a port never
 has more requests at the top, retried ones included, than REQ_CREDITS. An SNP
-or RSP place is occupied until the top takes the header. A granted line
+or RSP place is occupied until the top takes the header. When a link goes
+down, the port drops its queued requests and frees their places itself,
+except a queued resend, whose place the top reports with the flushed
+reservation. ``held`` falls only for messages that use a credit, never for a
+resend. A granted line
 counts as a DAT place until the DAT0 that uses it arrives.
 
 Receive path
@@ -386,9 +396,10 @@ Receive link and decode
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The receive link registers each popped beat, takes beat 0's share of the CRC
-on arrival, and at beat 1 compares the CRC and decodes the type. Control
-fields (locked, active, credits, answers) are taken from every CRC-good flit
-in DOWN, ARMED and ACTIVE; messages only in ACTIVE. REQ, SNP and RSP headers
+on arrival, and at beat 1 compares the CRC and decodes the type. The state
+fields (locked, active) are taken from every CRC-good flit; credits, answers
+and messages only in ACTIVE. The flit that completes the lock is used for the
+lock alone. REQ, SNP and RSP headers
 go to their queues. DAT0 takes the next granted line and its payload goes to
 the low half; DAT1 writes the high half of the same line, and the header with
 its line index then enters the DAT header queue.
@@ -415,9 +426,13 @@ Accept or retry
 The tracker has 512 entries; even entries are in one ``ccm_sram_256x64`` and
 odd entries in the other. Each entry holds the request's address, tag,
 opcode and source port (64 bits); its state, source port and an orphan bit
-are in flops. Two allocations are made each cycle, one from the even and one
-from the odd free entries. Even cycles serve ports 0 and 1, odd cycles ports
-2 and 3, so each port is served at least every second cycle.
+are in flops. Two allocations are made each cycle, from all 512 entries: the
+first port of the pair takes the lowest free entry and the second the
+highest. Even cycles serve ports 0 and 1, odd cycles ports 2 and 3, so each
+port is served at least every second cycle. The posted write goes to the
+SRAM of the entry's parity. The two decisions of a cycle are made as if in
+series: the second uses the counts after the first. An entry freed by a
+completion can be allocated from the next cycle on.
 
 For each port ``p`` the reservation unit counts ``used[p]``: the entries
 that ``p`` holds plus the entries reserved for its retried requesters. With
@@ -426,7 +441,10 @@ reservations and ``unclaimed[p] = max(0, TRACKER_FLOOR - used[p])``, the
 unit keeps ``free >= sum(unclaimed) + R`` at all times. The shared slack is
 ``free - sum(unclaimed) - R``.
 
-- A resend is always accepted, into the entry reserved for it.
+- A resend is always accepted, into the entry reserved for it, unless its
+  link is inactive when it is decided: it is then dropped with no entry and
+  no answer, because the flush has already released its reservation and its
+  place.
 - A new request from ``p`` is accepted if ``used[p] < TRACKER_FLOOR``, or
   if the shared slack is above zero and no retried requester is waiting.
 - Otherwise it is retried, and ``(p, tag)`` joins p's retry FIFO with an age
@@ -442,10 +460,14 @@ When an entry of port ``q`` frees, in this order:
    reservation;
 4. else the entry joins the shared slack.
 
-Besides, in any cycle in which the shared slack is above zero and a
-requester is waiting, the oldest gets a reservation. A reservation is
-announced by a grant answer to the requester's port, and the resend is
-accepted into the reserved entry. The oldest requester is the retry FIFO head
+The free order runs after the cycle's accept and retry decisions. Besides,
+in any cycle in which the shared slack is above zero and a requester is
+waiting, the oldest gets a reservation. A reservation counts at once; it is
+announced by a grant answer in a later cycle of the requester's port in
+which no accept or retry leaves for it, and grants leave in retry FIFO order,
+so a grant always follows its retry. The requester stays in its retry FIFO
+until its grant is sent. The resend is accepted into the reserved entry.
+Orphan entries count in ``used[p]`` until they free. The oldest requester is the retry FIFO head
 with the lowest age stamp. Since each retried request keeps its REQ place,
 a port has at most REQ_CREDITS retried requesters and the retry queue needs
 4 x REQ_CREDITS = 32 places.
@@ -481,7 +503,10 @@ In every cycle in which port ``p`` reports its link inactive, the top marks
 every allocated entry of ``p`` orphan, flushes p's retry FIFO and
 reservations and reports their places free, decides any request of ``p``
 already in its pipeline as usual (an accept becomes an orphan entry; a retry
-is flushed at once) and drops answers and completions to ``p``.
+is flushed at once; a resend is dropped) and drops answers and completions
+to ``p``. The remote forgets its open requests at a link reset and may send
+them again as new requests, so the mesh can see an accepted request twice;
+the first copy's completion is not sent.
 
 Data buffer
 -----------
@@ -611,3 +636,76 @@ ring, and checks every output against a reference model written from this
 document. Its workload run keeps all four ports at line rate with REQ, SNP,
 RSP and DAT messages in equal numbers, the mesh always ready and completing
 every forwarded request, and prints ``FIGURE mesh_flits_per_kcycle N``.
+
+Sizes and margins
+-----------------
+
+Receive lane FIFO
+~~~~~~~~~~~~~~~~~
+
+A beat written on an rx_fclk edge at time 0 moves the Gray write pointer at
+0. The core side samples it within one core cycle (0.888 ns), holds it one
+more cycle in the synchronizer and pops in the cycle after, so the slot is
+read by 2.7 ns. The writer comes back to the same slot at LANE_FIFO_DEPTH ns,
+4 ns at depth 4, which leaves 1.3 ns. The pop rate, 1.125 beats a nanosecond,
+is above the write rate, so the occupancy never grows. Depth 5 and 6 add 1 ns
+each to the margin and nothing else.
+
+Transmit lane FIFO
+~~~~~~~~~~~~~~~~~~
+
+The read side pops every 1 ns and never checks for empty. A slot read at
+time 0 moves the Gray read pointer at 0; the core side sees it free within
+two core cycles and writes it in the next, by 2.7 ns. The slot is read again
+at LANE_FIFO_DEPTH ns, 4 ns at depth 4, so each beat is in place 1.3 ns
+before it is read. The core side writes up to 1.125 beats a nanosecond and is
+held only by the synchronized read pointer, so the FIFO stays full as seen
+from the writer. Waiting for LANE_FIFO_DEPTH/2 beats after reset gives the
+first reads the same margin. With a few hundred ppm between tx_clk and
+core_clk the margin moves by picoseconds a microsecond and never runs out,
+because the writer follows the reader.
+
+Queues and credits
+~~~~~~~~~~~~~~~~~~
+
+A link delivers one flit every 2 ns, about one every 2.25 core cycles. A REQ
+place is held from the request's arrival until its tracker write, about 6
+core cycles plus any wait behind completion reads, and its credit needs about
+20 ns more to reach the remote and come back. Eight places carry the
+workload's one request in five flits with room to spare; an all-REQ stream
+is limited by these places, which is one of its stated ceilings. SNP and RSP
+places are held only until the top takes the header, so eight carry any mix.
+
+The retry queue needs no more than the sum of the ports' REQ places, 32,
+because a retried request keeps its place. Each tracker write queue needs no
+more than 32 places for the same reason. The answer queue holds at most an
+accept or retry and a grant for each of the remote's REQ_CREDITS requests,
+16. The DAT header queue bounds the lines that a port holds at 64.
+
+Throughput
+~~~~~~~~~~
+
+In the workload every link carries REQ, SNP, RSP and DAT messages in equal
+numbers; a DAT message takes two link flits and one mesh flit, so a link
+brings 0.4 messages a nanosecond and the four links 1.42 mesh flits a core
+cycle. The mesh drains one flit a cycle, so the mesh is the limit and the
+figure must reach 950 flits per 1000 cycles.
+
+An all-DAT load brings 4 x 0.25 = 1 line a nanosecond, 0.89 mesh flits a
+core cycle, so its ceiling is 889 flits per 1000 cycles. An all-REQ load is
+held by the REQ places and by the tracker SRAMs, which serve one access a
+cycle each: a request costs a posted write and a completion read, and a
+read-back when the forwarding queue is full, so at 1.78 requests a cycle
+offered the SRAMs carry at most one request a cycle, and the places carry
+less. Its ceiling is the figure all_req_flits_per_kcycle of the all-REQ run.
+
+Accept-or-retry at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 12 core cycles (10.7 ns) count from the lane FIFO pop to the transmit lane
+FIFO write. At the pins the capture flop and the receive FIFO add up to 4 ns
+before the pop, and the transmit FIFO and launch flop add up to
+LANE_FIFO_DEPTH + 1 ns after the write. The testbench holds every answer to
+10.7 + 4 + 5 + 2 = 21.7 ns from the end of the request's last beat at the
+receive pins to the start of the answer's beat 0 at the transmit pins, where
+the last 2 ns allow for the flit in progress when the answer is ready.

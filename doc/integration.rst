@@ -1,0 +1,60 @@
+Torusknot-CCM integration notes
+===============================
+
+These notes are for the chip team that places Torusknot-CCM in the socket.
+Operation and ports are described in *Torusknot-CCM specification* and
+*Torusknot-CCM interface*.
+
+Placement and pins
+------------------
+
+The block is a rectangle of about 2:1 with the four link partitions in a
+row along its south edge. Each port's PHY pins are on the south edge on M5,
+in lane order, with the receive and transmit bits of one lane side by side
+and the port's clock pins in the middle of its span. Mesh pins are on the
+north edge, the ring input on the west edge and the ring output on the east
+edge, below the keep-out. Scan and test pins are on the west edge.
+
+A 25 x 25 um area at the north-east corner is left free of cells and of the
+block's routing for the chip's ring-oscillator process and thermal monitor.
+The chip may route through it only what belongs to that monitor.
+
+The block uses M1 to M7 for signals. The chip's grid connects from M8 and
+M9 over the block's M7 straps.
+
+Clocks
+------
+
+core_clk enters at the middle of the north edge. Each port's rx_fclk and
+tx_clk enter at the middle of that port's south span, and tx_fclk leaves
+there. ring_clk enters on the west edge. All clocks are asynchronous to each
+other; no clock relation has to be kept by the chip apart from the limits on
+each clock's own source. The forwarded receive clock must arrive at its pin
+with the PHY's data centred on it (300 ps either side at the pins).
+
+Resets
+------
+
+Every reset is active low and may be asserted at any time, with no relation
+to any clock. Each must be held at least as long as the specification's
+reset table says. The PHY resets of one link are best asserted together with
+the far end's, because a transmit reset at one end stops the far end's
+receiver until its own link reset.
+
+Views
+-----
+
+The hand-off contains the GDS, the LEF abstract, the Liberty timing views at
+the slow and fast corners, the netlist, the SPEF, both modes' SDC and the
+per-lane skew report. The Liberty views are written one corner per session
+and from constraints without a driving cell, so the chip's own drivers are
+timed once.
+
+Constraints
+-----------
+
+The functional SDC budgets the mesh ports at 400 ps in and 445 ps out, and
+the ring at 4 ns each way, from the mean core_clk and ring_clk arrival at
+the block's registers. Receive data is timed against the rx_fclk pin and
+transmit data against the tx_fclk pin. The shift SDC runs every clock at
+100 MHz with 4 ns on every port.
