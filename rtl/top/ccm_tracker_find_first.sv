@@ -1,0 +1,54 @@
+// Two-level priority encoder: lowest set bit, or highest with FROM_TOP
+module ccm_tracker_find_first #(
+    parameter int WIDTH = 256,
+    parameter bit FROM_TOP = 1'b0
+) (
+    input  logic [WIDTH-1:0]         vector,
+    output logic                     found,
+    output logic [$clog2(WIDTH)-1:0] index
+);
+
+    localparam int GROUP = 16;
+    localparam int GROUPS = WIDTH / GROUP;
+    localparam int GROUP_WIDTH = $clog2(GROUPS);
+
+    // Lowest set bit of 16 by halving, four mux levels deep; bit 15 itself
+    // is never looked at, since 15 is the answer when bits 14:0 are clear
+    function automatic logic [3:0] lowest_of_16(input logic [14:0] bits);
+        logic [6:0] half;
+        logic [2:0] quarter;
+        lowest_of_16[3] = !(|bits[7:0]);
+        half = lowest_of_16[3] ? bits[14:8] : bits[6:0];
+        lowest_of_16[2] = !(|half[3:0]);
+        quarter = lowest_of_16[2] ? half[6:4] : half[2:0];
+        lowest_of_16[1] = !(|quarter[1:0]);
+        lowest_of_16[0] = lowest_of_16[1] ? !quarter[2] : !quarter[0];
+    endfunction
+
+    logic [WIDTH-1:0] ordered;
+    logic [15:0] group_any;
+    logic [3:0] group_index [GROUPS];
+    logic [3:0] first_group;
+    logic [3:0] first_bit;
+
+    // Search from bit 0 of the ordered vector
+    always_comb begin
+        for (int i = 0; i < WIDTH; i++) begin
+            ordered[i] = FROM_TOP ? vector[WIDTH-1-i] : vector[i];
+        end
+    end
+
+    // Local encoders run beside the group encoder, so only a mux follows
+    always_comb begin
+        group_any = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+            group_any[g] = |ordered[g*GROUP +: GROUP];
+            group_index[g] = lowest_of_16(ordered[g*GROUP +: GROUP-1]);
+        end
+        first_group = lowest_of_16(group_any[14:0]);
+        first_bit = group_index[first_group[GROUP_WIDTH-1:0]];
+        found = |group_any;
+        index = FROM_TOP ? ~{first_group[GROUP_WIDTH-1:0], first_bit} : {first_group[GROUP_WIDTH-1:0], first_bit};
+    end
+
+endmodule

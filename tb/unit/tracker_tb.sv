@@ -1,0 +1,1049 @@
+// Unit testbench of ccm_tracker: four port request models, a mesh model and
+// its own scoreboards, selected by +test=NAME
+`timescale 1ps / 1ps
+
+module tracker_tb;
+
+    localparam int FLOOR = 16;
+    localparam int CREDITS = 8;
+    localparam int ENTRIES = 512;
+    localparam int PERIOD_PS = 888;
+
+    localparam logic [1:0] KIND_ACCEPT = 2'd0;
+    localparam logic [1:0] KIND_RETRY = 2'd1;
+    localparam logic [1:0] KIND_GRANT = 2'd2;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #(PERIOD_PS / 2) clk = !clk;
+
+    // DUT ports
+    logic [3:0]       up_req_valid;
+    logic [3:0][95:0] up_req_hdr;
+    logic [3:0]       up_req_resend;
+    logic [3:0]       up_link_active;
+    logic [3:0]       up_req_ready;
+    logic [3:0]       down_ans_valid;
+    logic [3:0][1:0]  down_ans_kind;
+    logic [3:0][9:0]  down_ans_tag;
+    logic [3:0][3:0]  down_req_free;
+    logic             fwd_valid;
+    logic [95:0]      fwd_hdr;
+    logic             fwd_ready;
+    logic             cmp_valid;
+    logic [8:0]       cmp_entry;
+    logic             cmp_done_valid;
+    logic [45:0]      cmp_done_addr;
+    logic [9:0]       cmp_done_tag;
+    logic             cmp_done_drop;
+    logic [9:0]       tracker_free;
+    logic [5:0]       retry_waiting;
+    logic [5:0]       reservations;
+
+    ccm_tracker dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .up_req_valid  (up_req_valid),
+        .up_req_hdr    (up_req_hdr),
+        .up_req_resend (up_req_resend),
+        .up_link_active(up_link_active),
+        .up_req_ready  (up_req_ready),
+        .down_ans_valid(down_ans_valid),
+        .down_ans_kind (down_ans_kind),
+        .down_ans_tag  (down_ans_tag),
+        .down_req_free (down_req_free),
+        .fwd_valid     (fwd_valid),
+        .fwd_hdr       (fwd_hdr),
+        .fwd_ready     (fwd_ready),
+        .cmp_valid     (cmp_valid),
+        .cmp_entry     (cmp_entry),
+        .cmp_done_valid(cmp_done_valid),
+        .cmp_done_addr (cmp_done_addr),
+        .cmp_done_tag  (cmp_done_tag),
+        .cmp_done_drop (cmp_done_drop),
+        .tracker_free  (tracker_free),
+        .retry_waiting (retry_waiting),
+        .reservations  (reservations)
+    );
+
+    //------------------------------------------------------------------
+    // Records
+    //------------------------------------------------------------------
+
+    typedef struct {
+        int          port;
+        logic [9:0]  tag;
+        logic [45:0] addr;
+        logic [5:0]  opcode;
+        logic        resend;
+        longint      taken;
+        longint      down_at_take;
+    } request_t;
+
+    typedef struct {
+        int     port;
+        int     kind;
+        int     tag;
+        longint cycle;
+    } answer_t;
+
+    typedef struct {
+        int          entry;
+        logic        bogus;
+        request_t    request;
+        longint      due;
+    } completion_t;
+
+    //------------------------------------------------------------------
+    // Test controls, changed only on the falling edge
+    //------------------------------------------------------------------
+
+    longint cycle = 0;
+    int errors = 0;
+    int seed = 1;
+    string test_name = "basic";
+
+    bit [3:0] auto_send = '0;
+    int send_limit [4] = '{default: 0};
+    bit [3:0] hold_resend = '0;
+    bit [3:0] link_up = '1;
+    bit hold_completions = 1'b0;
+    int completion_latency_min = 8;
+    int completion_latency_max = 30;
+    int fwd_ready_percent = 100;
+    int credit_delay = 0;
+
+    // Port models
+    request_t send_queue [4][$];
+    request_t presented [4];
+    request_t pending [4][$];
+    request_t retried [4][$];
+    request_t granted_held [4][$];
+    int occupied [4] = '{default: 0};
+    int queued_new [4] = '{default: 0};
+    int sent_new [4] = '{default: 0};
+    int taken_total [4] = '{default: 0};
+    int freed_total [4] = '{default: 0};
+    int token [4] = '{default: 9};
+    int tag_next [4] = '{default: 0};
+    bit tag_busy [4][1024];
+    longint down_count [4] = '{default: 0};
+    logic [3:0] link_history = '1;
+    int credit_return [4][$];
+    int credit_pending [4] = '{default: 0};
+    longint credit_due [4][$];
+
+    // Logs for directed checks
+    answer_t answer_log [$];
+
+    // Mesh model
+    request_t accepted [4][$];
+    request_t limbo [4][$];
+    request_t at_mesh [int];
+    completion_t completion_wait [$];
+    completion_t completion_expect [$];
+    int forwarded = 0;
+    int completed = 0;
+    logic last_fwd_stalled = 1'b0;
+    logic [95:0] last_fwd_hdr;
+    int max_retry_waiting = 0;
+    int readbacks = 0;
+
+    int same_parity_pairs = 0;
+
+    // Read-backs and two allocations from one parity, counted inside the unit
+    always @(posedge clk) begin
+        readbacks <= readbacks + int'(dut.readback_issue[0]) + int'(dut.readback_issue[1]);
+        if (dut.even_take && dut.odd_take && (dut.even_entry[0] == dut.odd_entry[0])) begin
+            same_parity_pairs <= same_parity_pairs + 1;
+        end
+    end
+
+    //------------------------------------------------------------------
+    // Helpers
+    //------------------------------------------------------------------
+
+    function automatic void fail(string message);
+        errors++;
+        $display("ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    function automatic logic [9:0] new_tag(int port);
+        int tries;
+        tries = 0;
+        while (tag_busy[port][tag_next[port]]) begin
+            tag_next[port] = (tag_next[port] + 1) % 1024;
+            tries++;
+            if (tries > 1024) begin
+                fail("no free tag");
+                break;
+            end
+        end
+        new_tag = 10'(tag_next[port]);
+        tag_busy[port][tag_next[port]] = 1'b1;
+        tag_next[port] = (tag_next[port] + 1) % 1024;
+    endfunction
+
+    function automatic void queue_new(int port);
+        request_t request;
+        request.port = port;
+        request.tag = new_tag(port);
+        request.addr = {14'(port), 32'($urandom)};
+        request.opcode = 6'($urandom);
+        request.resend = 1'b0;
+        request.taken = 0;
+        request.down_at_take = 0;
+        send_queue[port].push_back(request);
+        queued_new[port]++;
+        sent_new[port]++;
+    endfunction
+
+    function automatic int find_request(ref request_t list [$], input logic [9:0] tag);
+        find_request = -1;
+        foreach (list[i]) begin
+            if (list[i].tag == tag) begin
+                find_request = i;
+                break;
+            end
+        end
+    endfunction
+
+    function automatic int places_free(int port);
+        places_free = CREDITS - occupied[port] - queued_new[port] - credit_pending[port];
+    endfunction
+
+    //------------------------------------------------------------------
+    // Scoreboard and models, one pass per rising edge
+    //------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            cycle_checks();
+        end
+        cycle++;
+    end
+
+    function automatic void cycle_checks();
+        // Requests taken
+        for (int p = 0; p < 4; p++) begin
+            if (up_req_valid[p] && up_req_ready[p]) begin
+                request_t request;
+                request = presented[p];
+                request.taken = cycle;
+                request.down_at_take = down_count[p];
+                pending[p].push_back(request);
+                taken_total[p]++;
+                if (!request.resend) begin
+                    occupied[p]++;
+                    queued_new[p]--;
+                    if (occupied[p] > CREDITS) begin
+                        fail($sformatf("port %0d holds %0d REQ places", p, occupied[p]));
+                    end
+                end
+            end
+        end
+
+        // Answers
+        for (int p = 0; p < 4; p++) begin
+            if (down_ans_valid[p]) begin
+                answer_t answer;
+                answer.port = p;
+                answer.kind = int'(down_ans_kind[p]);
+                answer.tag = int'(down_ans_tag[p]);
+                answer.cycle = cycle;
+                answer_log.push_back(answer);
+                if (!link_history[p]) begin
+                    fail($sformatf("answer to port %0d while its link is down", p));
+                end
+                if (down_ans_kind[p] == KIND_GRANT) begin
+                    if (retried[p].size() == 0) begin
+                        fail($sformatf("grant to port %0d tag %0d with no retried request", p, down_ans_tag[p]));
+                    end else if (retried[p][0].tag != down_ans_tag[p]) begin
+                        fail($sformatf("grant to port %0d tag %0d, oldest is %0d", p, down_ans_tag[p], retried[p][0].tag));
+                    end else begin
+                        request_t request;
+                        request = retried[p].pop_front();
+                        request.resend = 1'b1;
+                        if (hold_resend[p]) begin
+                            granted_held[p].push_back(request);
+                        end else if (up_link_active[p]) begin
+                            send_queue[p].push_front(request);
+                        end
+                    end
+                end else if (pending[p].size() == 0) begin
+                    fail($sformatf("answer to port %0d with no request pending", p));
+                end else begin
+                    request_t request;
+                    request = pending[p].pop_front();
+                    if (request.tag != down_ans_tag[p]) begin
+                        fail($sformatf("port %0d answer tag %0d, expected %0d", p, down_ans_tag[p], request.tag));
+                    end
+                    if (cycle - request.taken > 4 || cycle - request.taken < 3) begin
+                        fail($sformatf("port %0d answer %0d cycles after the take", p, cycle - request.taken));
+                    end
+                    if (down_ans_kind[p] == KIND_ACCEPT) begin
+                        accepted[p].push_back(request);
+                    end else if (down_ans_kind[p] == KIND_RETRY) begin
+                        if (request.resend) begin
+                            fail($sformatf("port %0d resend tag %0d retried", p, request.tag));
+                        end
+                        retried[p].push_back(request);
+                    end else begin
+                        fail("answer kind 3");
+                    end
+                end
+            end
+        end
+
+        // Released places
+        for (int p = 0; p < 4; p++) begin
+            if (down_req_free[p] != 0) begin
+                occupied[p] -= int'(down_req_free[p]);
+                freed_total[p] += int'(down_req_free[p]);
+                if (occupied[p] < 0) begin
+                    fail($sformatf("port %0d got more places back than it used", p));
+                end
+                if (credit_delay > 0) begin
+                    credit_return[p].push_back(int'(down_req_free[p]));
+                    credit_pending[p] += int'(down_req_free[p]);
+                    credit_due[p].push_back(cycle + credit_delay);
+                end
+            end
+            while (credit_due[p].size() > 0 && credit_due[p][0] <= cycle) begin
+                void'(credit_due[p].pop_front());
+                credit_pending[p] -= credit_return[p].pop_front();
+            end
+        end
+
+        // Forwarded requests
+        if (last_fwd_stalled && (!fwd_valid || fwd_hdr != last_fwd_hdr)) begin
+            fail("forwarded request withdrawn or changed before ready");
+        end
+        last_fwd_stalled = fwd_valid && !fwd_ready;
+        last_fwd_hdr = fwd_hdr;
+        if (fwd_valid && fwd_ready) begin
+            forward_taken();
+        end
+
+        // Completion results
+        if (cmp_done_valid) begin
+            completion_result();
+        end else if (completion_expect.size() > 0 && completion_expect[0].due <= cycle) begin
+            fail("completion result missing");
+            void'(completion_expect.pop_front());
+        end
+
+        // Status
+        if (int'(retry_waiting) > max_retry_waiting) begin
+            max_retry_waiting = int'(retry_waiting);
+        end
+        if (int'(retry_waiting) > 4 * CREDITS) begin
+            fail("retry queue above its bound");
+        end
+
+        // Link state
+        for (int p = 0; p < 4; p++) begin
+            if (!up_link_active[p]) begin
+                if (pending[p].size() > 0) begin
+                    foreach (pending[p][i]) begin
+                        limbo[p].push_back(pending[p][i]);
+                    end
+                    pending[p].delete();
+                end
+                retried[p].delete();
+                granted_held[p].delete();
+                send_queue[p].delete();
+                queued_new[p] = 0;
+                down_count[p]++;
+            end
+        end
+        link_history = up_link_active;
+
+        drive_next();
+    endfunction
+
+
+    function automatic void forward_taken();
+        int port;
+        int index;
+        int entry;
+        request_t request;
+        logic known;
+        port = int'(fwd_hdr[63:62]);
+        entry = int'(fwd_hdr[72:64]);
+        forwarded++;
+        if (fwd_hdr[95:73] != '0) begin
+            fail("forwarded header has attr or cmp set");
+        end
+        if (at_mesh.exists(entry)) begin
+            fail($sformatf("entry %0d forwarded twice", entry));
+        end
+        known = 1'b0;
+        index = find_request(accepted[port], fwd_hdr[55:46]);
+        if (index >= 0) begin
+            request = accepted[port][index];
+            accepted[port].delete(index);
+            known = 1'b1;
+        end else begin
+            index = find_request(limbo[port], fwd_hdr[55:46]);
+            if (index >= 0) begin
+                request = limbo[port][index];
+                limbo[port].delete(index);
+                known = 1'b1;
+            end
+        end
+        if (!known) begin
+            fail($sformatf("forwarded request port %0d tag %0d was not accepted", port, fwd_hdr[55:46]));
+            return;
+        end
+        if (request.addr != fwd_hdr[45:0] || request.opcode != fwd_hdr[61:56]) begin
+            fail($sformatf("forwarded request port %0d tag %0d has the wrong address or opcode", port, request.tag));
+        end
+        at_mesh[entry] = request;
+        if (!hold_completions) begin
+            schedule_completion(entry);
+        end
+    endfunction
+
+    function automatic void schedule_completion(int entry);
+        completion_t completion;
+        completion.entry = entry;
+        completion.bogus = 1'b0;
+        completion.request = at_mesh[entry];
+        completion.due = cycle + longint'($urandom_range(completion_latency_max, completion_latency_min));
+        completion_wait.push_back(completion);
+    endfunction
+
+    function automatic void completion_result();
+        completion_t completion;
+        logic drop;
+        if (completion_expect.size() == 0) begin
+            fail("completion result without a lookup");
+            return;
+        end
+        completion = completion_expect.pop_front();
+        if (completion.due != cycle) begin
+            fail($sformatf("completion result after %0d cycles", cycle - completion.due + 3));
+        end
+        drop = completion.bogus || (down_count[completion.request.port] > completion.request.down_at_take);
+        if (cmp_done_drop != drop) begin
+            fail($sformatf("entry %0d completion drop %0d, expected %0d", completion.entry, cmp_done_drop, drop));
+        end
+        if (!completion.bogus && !drop) begin
+            if (cmp_done_addr != completion.request.addr || cmp_done_tag != completion.request.tag) begin
+                fail($sformatf("entry %0d completion returned the wrong address or tag", completion.entry));
+            end
+        end
+        completed++;
+    endfunction
+
+    // Inputs for the next cycle
+    function automatic void drive_next();
+        logic [3:0] link_next;
+        int pick;
+
+        for (int p = 0; p < 4; p++) begin
+            link_next[p] = link_up[p];
+            token[p] = (token[p] + 4 > 9) ? 9 : token[p] + 4;
+
+            // New requests at line rate while places last
+            if (auto_send[p] && link_next[p] && sent_new[p] < send_limit[p] && places_free(p) > 0) begin
+                queue_new(p);
+            end
+
+            // A request stays presented until taken
+            if (!link_next[p]) begin
+                up_req_valid[p] <= 1'b0;
+            end else if (up_req_valid[p] && !up_req_ready[p]) begin
+                up_req_valid[p] <= 1'b1;
+            end else if (send_queue[p].size() > 0 && token[p] >= 9) begin
+                token[p] -= 9;
+                presented[p] = send_queue[p].pop_front();
+                up_req_valid[p] <= 1'b1;
+                up_req_resend[p] <= presented[p].resend;
+                up_req_hdr[p] <= {34'd0, presented[p].opcode, presented[p].tag, presented[p].addr};
+            end else begin
+                up_req_valid[p] <= 1'b0;
+            end
+        end
+        up_link_active <= link_next;
+
+        fwd_ready <= ($urandom_range(99, 0) < fwd_ready_percent);
+
+        // One completion lookup a cycle, the first that is due
+        pick = -1;
+        foreach (completion_wait[i]) begin
+            if (completion_wait[i].due <= cycle) begin
+                pick = i;
+                break;
+            end
+        end
+        if (pick >= 0) begin
+            completion_t completion;
+            completion = completion_wait[pick];
+            completion_wait.delete(pick);
+            if (!completion.bogus) begin
+                at_mesh.delete(completion.entry);
+                tag_busy[completion.request.port][completion.request.tag] = 1'b0;
+            end
+            completion.due = cycle + 4;
+            completion_expect.push_back(completion);
+            cmp_valid <= 1'b1;
+            cmp_entry <= 9'(completion.entry);
+        end else begin
+            cmp_valid <= 1'b0;
+        end
+    endfunction
+
+    //------------------------------------------------------------------
+    // Test steps
+    //------------------------------------------------------------------
+
+    task automatic step(int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    // Completions of n entries of one port that are at the mesh
+    task automatic complete_port(int port, int count);
+        int done;
+        done = 0;
+        foreach (at_mesh[entry]) begin
+            if (done == count) begin
+                break;
+            end
+            if (at_mesh[entry].port == port && !scheduled(entry)) begin
+                completion_t completion;
+                completion.entry = entry;
+                completion.bogus = 1'b0;
+                completion.request = at_mesh[entry];
+                completion.due = cycle;
+                completion_wait.push_back(completion);
+                done++;
+            end
+        end
+        if (done != count) begin
+            fail($sformatf("only %0d entries of port %0d at the mesh", done, port));
+        end
+    endtask
+
+    function automatic logic scheduled(int entry);
+        scheduled = 1'b0;
+        foreach (completion_wait[i]) begin
+            if (completion_wait[i].entry == entry) begin
+                scheduled = 1'b1;
+            end
+        end
+    endfunction
+
+    task automatic release_completions();
+        hold_completions = 1'b0;
+        foreach (at_mesh[entry]) begin
+            if (!scheduled(entry)) begin
+                schedule_completion(entry);
+            end
+        end
+    endtask
+
+    task automatic send_one(int port);
+        send_limit[port] = sent_new[port] + 1;
+        queue_new(port);
+    endtask
+
+    function automatic int busy();
+        busy = completion_wait.size() + completion_expect.size();
+        for (int p = 0; p < 4; p++) begin
+            busy += send_queue[p].size() + pending[p].size() + retried[p].size() + accepted[p].size();
+            if (up_req_valid[p]) begin
+                busy++;
+            end
+        end
+        if (fwd_valid) begin
+            busy++;
+        end
+    endfunction
+
+    task automatic wait_idle(int limit);
+        int waited;
+        waited = 0;
+        while ((busy() != 0 || auto_send != '0) && waited < limit) begin
+            step(1);
+            waited++;
+            for (int p = 0; p < 4; p++) begin
+                if (sent_new[p] >= send_limit[p]) begin
+                    auto_send[p] = 1'b0;
+                end
+            end
+        end
+        step(16);
+        if (busy() != 0) begin
+            fail($sformatf("traffic still open after %0d cycles", limit));
+        end
+    endtask
+
+    // Every taken request has had its place back, every entry is free
+    task automatic check_quiet();
+        for (int p = 0; p < 4; p++) begin
+            if (occupied[p] != 0) begin
+                fail($sformatf("port %0d still holds %0d places", p, occupied[p]));
+            end
+            if (accepted[p].size() != 0) begin
+                fail($sformatf("port %0d has accepted requests never forwarded", p));
+            end
+            limbo[p].delete();
+        end
+        if (int'(tracker_free) != ENTRIES) begin
+            fail($sformatf("TRACKER_FREE %0d at rest", tracker_free));
+        end
+        if (retry_waiting != 0 || reservations != 0) begin
+            fail($sformatf("retry waiting %0d, reservations %0d at rest", retry_waiting, reservations));
+        end
+        if (at_mesh.size() != 0) begin
+            fail($sformatf("%0d entries left at the mesh", at_mesh.size()));
+        end
+    endtask
+
+    function automatic int count_answers(int port, int kind, longint since);
+        count_answers = 0;
+        foreach (answer_log[i]) begin
+            if (answer_log[i].port == port && answer_log[i].kind == kind && answer_log[i].cycle >= since) begin
+                count_answers++;
+            end
+        end
+    endfunction
+
+    // Tracker full: ports 1 to 3 at their floor, port 0 holding the rest
+    task automatic fill_tracker();
+        hold_completions = 1'b1;
+        send_limit[0] = sent_new[0] + ENTRIES - 3 * FLOOR;
+        for (int p = 1; p < 4; p++) begin
+            send_limit[p] = sent_new[p] + FLOOR;
+        end
+        auto_send = '1;
+        wait_idle(5000);
+        if (tracker_free != 0) begin
+            fail($sformatf("tracker not full after the fill, %0d free", tracker_free));
+        end
+        for (int p = 0; p < 4; p++) begin
+            if (count_answers(p, KIND_RETRY, 0) != 0) begin
+                fail($sformatf("port %0d retried during the fill", p));
+            end
+        end
+    endtask
+
+    //------------------------------------------------------------------
+    // Tests
+    //------------------------------------------------------------------
+
+    task automatic test_basic();
+        longint start;
+        for (int p = 0; p < 4; p++) begin
+            send_limit[p] = 40;
+        end
+        auto_send = '1;
+        wait_idle(3000);
+        for (int p = 0; p < 4; p++) begin
+            if (count_answers(p, KIND_ACCEPT, 0) != 40) begin
+                fail($sformatf("port %0d: %0d accepts", p, count_answers(p, KIND_ACCEPT, 0)));
+            end
+        end
+
+        // Mesh REQ ready low: the forwarding FIFOs fill, later requests wait
+        // in WAIT_FWD and are read back from the SRAMs
+        fwd_ready_percent = 0;
+        for (int p = 0; p < 4; p++) begin
+            send_limit[p] = sent_new[p] + 60;
+        end
+        auto_send = '1;
+        step(600);
+        if (int'(tracker_free) != ENTRIES - 240) begin
+            fail($sformatf("%0d entries free with 240 requests held", tracker_free));
+        end
+        fwd_ready_percent = 100;
+        wait_idle(3000);
+        if (readbacks < 240 - 10) begin
+            fail($sformatf("only %0d read-backs", readbacks));
+        end
+
+        // A completion that names a free entry is dropped and frees nothing
+        start = cycle;
+        begin
+            completion_t completion;
+            completion.entry = 77;
+            completion.bogus = 1'b1;
+            completion.request.port = 0;
+            completion.due = cycle;
+            completion_wait.push_back(completion);
+        end
+        wait_idle(100);
+        check_quiet();
+    endtask
+
+    // R3: a freed entry of a port under its floor stays with that port
+    task automatic test_floors();
+        longint start;
+        fill_tracker();
+
+        send_one(1);
+        step(10);
+        if (count_answers(1, KIND_RETRY, 0) != 1) begin
+            fail("port 1 request on a full tracker not retried");
+        end
+
+        start = cycle;
+        complete_port(2, 1);
+        step(20);
+        if (count_answers(1, KIND_GRANT, start) != 0) begin
+            fail("port 2's freed entry was granted to port 1");
+        end
+        if (int'(tracker_free) != 1 || reservations != 0) begin
+            fail($sformatf("after the port 2 free: %0d free, %0d reserved", tracker_free, reservations));
+        end
+
+        start = cycle;
+        send_one(2);
+        step(10);
+        if (count_answers(2, KIND_ACCEPT, start) != 1) begin
+            fail("port 2 under its floor was not accepted");
+        end
+
+        // Port 3 at its floor is retried behind port 1
+        start = cycle;
+        send_one(3);
+        step(10);
+        if (count_answers(3, KIND_RETRY, start) != 1) begin
+            fail("port 3 at its floor was not retried");
+        end
+
+        // A port 0 entry above its floor goes to the oldest requester
+        start = cycle;
+        complete_port(0, 1);
+        step(20);
+        if (count_answers(1, KIND_GRANT, start) != 1 || count_answers(1, KIND_ACCEPT, start) != 1) begin
+            fail("port 1 not granted and accepted after the port 0 free");
+        end
+        if (count_answers(3, KIND_GRANT, start) != 0) begin
+            fail("port 3 granted ahead of port 1");
+        end
+
+        start = cycle;
+        complete_port(0, 1);
+        step(20);
+        if (count_answers(3, KIND_GRANT, start) != 1 || count_answers(3, KIND_ACCEPT, start) != 1) begin
+            fail("port 3 not granted after the second port 0 free");
+        end
+
+        release_completions();
+        wait_idle(5000);
+        check_quiet();
+    endtask
+
+    // Retried requesters are granted oldest first; an own-port free under
+    // the floor goes to that port's oldest
+    task automatic test_oldest();
+        int order [6] = '{3, 1, 2, 0, 3, 1};
+        int grants [$];
+        longint start;
+        fill_tracker();
+
+        foreach (order[i]) begin
+            send_one(order[i]);
+            step(6);
+        end
+        step(10);
+        if (int'(retry_waiting) != 6) begin
+            fail($sformatf("%0d requesters waiting, expected 6", retry_waiting));
+        end
+
+        start = cycle;
+        for (int i = 0; i < 6; i++) begin
+            complete_port(0, 1);
+            step(20);
+        end
+        foreach (answer_log[i]) begin
+            if (answer_log[i].cycle >= start && answer_log[i].kind == KIND_GRANT) begin
+                grants.push_back(answer_log[i].port);
+            end
+        end
+        if (grants.size() != 6) begin
+            fail($sformatf("%0d grants, expected 6", grants.size()));
+        end else begin
+            foreach (order[i]) begin
+                if (grants[i] != order[i]) begin
+                    fail($sformatf("grant %0d went to port %0d, oldest was port %0d", i, grants[i], order[i]));
+                end
+            end
+        end
+
+        // Port 2 holds 17 entries now: one free brings it to its floor and
+        // into the slack, which the next port 1 request takes
+        complete_port(2, 1);
+        step(20);
+        send_one(1);
+        step(10);
+        if (tracker_free != 0) begin
+            fail("tracker not full again");
+        end
+
+        // Port 1 waits first, port 2 second; a port 2 free goes to port 2
+        send_one(1);
+        step(6);
+        send_one(2);
+        step(10);
+        start = cycle;
+        complete_port(2, 1);
+        step(20);
+        if (count_answers(2, KIND_GRANT, start) != 1 || count_answers(1, KIND_GRANT, start) != 0) begin
+            fail("own-port free under the floor did not go to port 2");
+        end
+        start = cycle;
+        complete_port(0, 1);
+        step(20);
+        if (count_answers(1, KIND_GRANT, start) != 1) begin
+            fail("port 1 not granted after a port 0 free");
+        end
+
+        release_completions();
+        wait_idle(5000);
+        check_quiet();
+    endtask
+
+    // R5: full tracker, completions stalled, every port keeps sending
+    task automatic test_retry_bound();
+        fill_tracker();
+        for (int p = 0; p < 4; p++) begin
+            send_limit[p] = sent_new[p] + 1000;
+        end
+        auto_send = '1;
+        step(3000);
+        if (max_retry_waiting != 4 * CREDITS) begin
+            fail($sformatf("retry queue peaked at %0d, expected %0d", max_retry_waiting, 4 * CREDITS));
+        end
+        for (int p = 0; p < 4; p++) begin
+            if (retried[p].size() != CREDITS || occupied[p] != CREDITS) begin
+                fail($sformatf("port %0d: %0d retried, %0d places held", p, retried[p].size(), occupied[p]));
+            end
+            send_limit[p] = sent_new[p];
+        end
+        auto_send = '0;
+        release_completions();
+        wait_idle(20000);
+        check_quiet();
+    endtask
+
+    // R4: link flush of a port with waiting and reserved requesters, then
+    // link resets in mid-traffic
+    task automatic test_link_flush();
+        int freed_before;
+        int flushed;
+        fill_tracker();
+
+        hold_resend[1] = 1'b1;
+        for (int i = 0; i < 3; i++) begin
+            send_one(1);
+            step(6);
+        end
+        step(10);
+        complete_port(0, 2);
+        step(20);
+        if (reservations != 2 || retry_waiting != 1) begin
+            fail($sformatf("before the flush: %0d reserved, %0d waiting", reservations, retry_waiting));
+        end
+
+        freed_before = freed_total[1];
+        link_up[1] = 1'b0;
+        step(30);
+        flushed = freed_total[1] - freed_before;
+        if (flushed != 3) begin
+            fail($sformatf("link flush released %0d places, expected 3", flushed));
+        end
+        if (reservations != 0 || retry_waiting != 0) begin
+            fail($sformatf("after the flush: %0d reserved, %0d waiting", reservations, retry_waiting));
+        end
+        if (int'(tracker_free) != 2) begin
+            fail($sformatf("after the flush: %0d free, expected 2", tracker_free));
+        end
+        link_up[1] = 1'b1;
+        hold_resend[1] = 1'b0;
+        step(10);
+
+        // A partner restart brings the link back after 3 cycles, before
+        // the 5 reservations of port 3 can all be dropped
+        // The two free entries left by the flush go to port 3 first
+        send_one(3);
+        step(6);
+        send_one(3);
+        step(10);
+        if (tracker_free != 0) begin
+            fail("tracker not full again after the flush");
+        end
+        hold_resend[3] = 1'b1;
+        for (int i = 0; i < 5; i++) begin
+            send_one(3);
+            step(6);
+        end
+        step(10);
+        complete_port(0, 5);
+        step(40);
+        if (reservations != 5) begin
+            fail($sformatf("%0d reservations before the short link drop, expected 5", reservations));
+        end
+        freed_before = freed_total[3];
+        link_up[3] = 1'b0;
+        step(3);
+        link_up[3] = 1'b1;
+        hold_resend[3] = 1'b0;
+        step(30);
+        if (freed_total[3] - freed_before != 5 || reservations != 0) begin
+            fail($sformatf("short link drop released %0d places, %0d reservations left",
+                           freed_total[3] - freed_before, reservations));
+        end
+
+        // Port 3 at work again at once
+        send_one(3);
+        step(10);
+
+        // Orphans of ports 1 and 3 complete and are dropped
+        release_completions();
+        wait_idle(5000);
+        check_quiet();
+
+        // Link resets in the middle of random traffic
+        fwd_ready_percent = 70;
+        for (int p = 0; p < 4; p++) begin
+            send_limit[p] = sent_new[p] + 400;
+        end
+        auto_send = '1;
+        for (int i = 0; i < 12; i++) begin
+            int port;
+            step($urandom_range(120, 20));
+            port = $urandom_range(3, 0);
+            link_up[port] = 1'b0;
+            step($urandom_range(40, 18));
+            link_up[port] = 1'b1;
+        end
+        wait_idle(20000);
+        check_quiet();
+    endtask
+
+    // R6: all four ports send requests at line rate
+    task automatic test_all_req();
+        int forwarded_start;
+        longint start;
+        credit_delay = 22;
+        completion_latency_min = 20;
+        completion_latency_max = 60;
+        for (int p = 0; p < 4; p++) begin
+            send_limit[p] = sent_new[p] + 100000;
+        end
+        auto_send = '1;
+        step(1000);
+        forwarded_start = forwarded;
+        start = cycle;
+        step(5000);
+        $display("FIGURE tracker_forwards_per_kcycle %0d", (forwarded - forwarded_start) * 1000 / int'(cycle - start));
+        for (int p = 0; p < 4; p++) begin
+            send_limit[p] = sent_new[p];
+        end
+        auto_send = '0;
+        wait_idle(20000);
+        check_quiet();
+
+        // Without the link's credit loop the tracker SRAMs set the limit
+        credit_delay = 0;
+        for (int p = 0; p < 4; p++) begin
+            send_limit[p] = sent_new[p] + 100000;
+        end
+        auto_send = '1;
+        step(1000);
+        forwarded_start = forwarded;
+        start = cycle;
+        step(5000);
+        $display("FIGURE tracker_forwards_per_kcycle_no_credit_loop %0d", (forwarded - forwarded_start) * 1000 / int'(cycle - start));
+        for (int p = 0; p < 4; p++) begin
+            send_limit[p] = sent_new[p];
+        end
+        auto_send = '0;
+        wait_idle(20000);
+        check_quiet();
+    endtask
+
+    // Random traffic, ready, completion latency and link resets
+    task automatic test_random();
+        fwd_ready_percent = 60;
+        completion_latency_min = 1;
+        completion_latency_max = 400;
+        for (int p = 0; p < 4; p++) begin
+            send_limit[p] = 2000;
+        end
+        auto_send = '1;
+        for (int i = 0; i < 30; i++) begin
+            int port;
+            step($urandom_range(400, 50));
+            if ($urandom_range(3, 0) == 0) begin
+                hold_completions = 1'b1;
+                step($urandom_range(600, 100));
+                release_completions();
+            end
+            port = $urandom_range(3, 0);
+            link_up[port] = 1'b0;
+            step($urandom_range(30, 18));
+            link_up[port] = 1'b1;
+        end
+        wait_idle(50000);
+        check_quiet();
+    endtask
+
+    //------------------------------------------------------------------
+    // Run
+    //------------------------------------------------------------------
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        up_req_valid = '0;
+        up_req_hdr = '0;
+        up_req_resend = '0;
+        up_link_active = '0;
+        fwd_ready = 1'b0;
+        cmp_valid = 1'b0;
+        cmp_entry = '0;
+        for (int p = 0; p < 4; p++) begin
+            for (int t = 0; t < 1024; t++) begin
+                tag_busy[p][t] = 1'b0;
+            end
+        end
+
+        step(5);
+        rst_n = 1'b1;
+        step(2);
+
+        case (test_name)
+            "basic": test_basic();
+            "floors": test_floors();
+            "oldest": test_oldest();
+            "retry_bound": test_retry_bound();
+            "link_flush": test_link_flush();
+            "all_req": test_all_req();
+            "random": test_random();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        if (errors == 0) begin
+            $display("TEST PASS %s cycles %0d forwarded %0d completed %0d read-backs %0d same-parity pairs %0d",
+                     test_name, cycle, forwarded, completed, readbacks, same_parity_pairs);
+        end else begin
+            $display("TEST FAIL %s errors %0d", test_name, errors);
+        end
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #(longint'(PERIOD_PS) * 400000);
+        $display("TEST FAIL %s watchdog", test_name);
+        $finish;
+    end
+
+endmodule
