@@ -163,7 +163,9 @@ prefix (rx_fclk, rx_rst_n, rx_data, tx_clk, tx_rst_n, tx_fclk, tx_data,
 core_clk, core_rst_n, ring_clk, ring_rst_n, ring_in_valid, ring_in_data,
 ring_out_valid, ring_out_data, scan_en, test_mode). scan_in and scan_out are
 6 bits: chains 0 to 2 on core_clk, 3 on rx_fclk, 4 on tx_clk and 5 on
-ring_clk.
+ring_clk. ``node_id`` (2 bits, input) is the port's ring node number, tied
+to N by the top, because the hardened partition is the same in all four
+places.
 
 The rest is the bus to the top, all on core_clk. Every output comes from a
 flop. ``up_`` signals go to the top, ``down_`` signals come from it; a

@@ -1,0 +1,106 @@
+// First-in first-out queue with its head in an output register
+module ccm_queue #(
+    parameter int WIDTH = 8,
+    parameter int DEPTH = 4
+) (
+    input  logic                       clk,
+    input  logic                       rst_n,
+    input  logic                       scan_en,
+    input  logic                       flush,
+    input  logic                       push,
+    input  logic [WIDTH-1:0]           push_data,
+    output logic                       out_valid,
+    output logic [WIDTH-1:0]           out_data,
+    input  logic                       out_ready,
+    output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+    localparam int STORE = DEPTH - 1;
+    localparam int PTR_W = (STORE > 1) ? $clog2(STORE) : 1;
+    localparam int COUNT_W = $clog2(DEPTH + 1);
+
+    logic [WIDTH-1:0] store [STORE];
+    logic [PTR_W-1:0] write_ptr;
+    logic [PTR_W-1:0] read_ptr;
+    logic [COUNT_W-1:0] store_count;
+
+    logic pop;
+    logic store_empty;
+    logic to_output;
+    logic to_store;
+    logic from_store;
+
+    // An entry pushed into an empty queue is offered in the next cycle.
+    // DEPTH counts the output register, and a push into a full queue is an
+    // error because the queue has no ready.
+    assign pop = out_valid && out_ready;
+    assign store_empty = (store_count == '0);
+    assign to_output = push && store_empty && (!out_valid || pop);
+    assign to_store = push && !to_output;
+    assign from_store = pop && !store_empty;
+    assign count = store_count + COUNT_W'(out_valid);
+
+    // Output register
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            out_valid <= 1'b0;
+        end else if (to_output || from_store) begin
+            out_valid <= 1'b1;
+        end else if (pop) begin
+            out_valid <= 1'b0;
+        end
+    end
+
+    // Data registers are clock gated a row at a time, so they need no hold
+    // multiplexer
+    logic output_clk;
+
+    ccm_clock_gate u_output_gate (
+        .clk        (clk),
+        .enable     (from_store || to_output),
+        .test_enable(scan_en),
+        .gated_clk  (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        out_data <= from_store ? store[read_ptr] : push_data;
+    end
+
+    // Storage behind the output register
+    for (genvar row = 0; row < STORE; row++) begin : g_row
+        logic             row_clk;
+        logic [WIDTH-1:0] row_q;
+
+        ccm_clock_gate u_row_gate (
+            .clk        (clk),
+            .enable     (to_store && (write_ptr == PTR_W'(row))),
+            .test_enable(scan_en),
+            .gated_clk  (row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
+            row_q <= push_data;
+        end
+
+        assign store[row] = row_q;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            write_ptr <= '0;
+            read_ptr <= '0;
+            store_count <= '0;
+        end else begin
+            if (to_store) begin
+                write_ptr <= (write_ptr == PTR_W'(STORE - 1)) ? '0 : write_ptr + 1'b1;
+            end
+            if (from_store) begin
+                read_ptr <= (read_ptr == PTR_W'(STORE - 1)) ? '0 : read_ptr + 1'b1;
+            end
+            store_count <= store_count + COUNT_W'(to_store) - COUNT_W'(from_store);
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(push && !flush && (count == COUNT_W'(DEPTH)) && !pop));
+
+endmodule
