@@ -553,14 +553,19 @@ Transmit link
 ~~~~~~~~~~~~~
 
 The transmit link builds one flit every 2 ns, since the core side writes a
-beat each time a transmit lane FIFO slot frees. It chooses, in order, an RSP,
-the second flit of a DAT message, a DAT0, an SNP, a REQ resend and a new
-REQ, each only with a credit of its class (a resend needs none), and
+beat each time a transmit lane FIFO slot frees. It chooses, in order, the
+second flit of a DAT message (which must follow its DAT0 at once), an RSP, a
+DAT0, an SNP, a REQ resend and a new REQ, each only with a credit of its class (a resend needs none), and
 otherwise a NULL flit. Every flit carries the link state, the credits owed,
 and up to two answers from the answer queue (16 places: each request has at
 most a retry and a grant waiting). An answer is registered straight into the
 next flit's control field and the CRC is corrected for the control field as
 the flit is written into the lane FIFOs.
+
+When the link goes down, everything queued for transmission is dropped:
+the request store, the SNP, RSP and DAT queues and the answers. While it is
+down, transfers on the down bus are taken and dropped, so no old completion
+goes out on the next link.
 
 Outgoing requests from the mesh stay in the request store (TX_REQ_STORE
 entries) until the remote accepts them. A retry answer marks the entry
