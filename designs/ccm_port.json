@@ -1,0 +1,123 @@
+{
+  "top": "ccm_port",
+  "files": [
+    "rtl/port/ccm_crc_pkg.sv",
+    "rtl/common/ccm_sync.sv",
+    "rtl/common/ccm_reset_sync.sv",
+    "rtl/common/ccm_clock_gate.sv",
+    "rtl/common/ccm_clock_inv.sv",
+    "rtl/common/ccm_sram_64x256.sv",
+    "rtl/common/ccm_sram_256x64.sv",
+    "rtl/common/ccm_ring_node.sv",
+    "rtl/port/ccm_fifo.sv",
+    "rtl/port/ccm_ingress.sv",
+    "rtl/port/ccm_port.sv",
+    "rtl/port/ccm_port_regs.sv",
+    "rtl/port/ccm_queue.sv",
+    "rtl/port/ccm_rx_lane.sv",
+    "rtl/port/ccm_rx_lanes.sv",
+    "rtl/port/ccm_rx_link.sv",
+    "rtl/port/ccm_tx_lane.sv",
+    "rtl/port/ccm_tx_lanes.sv",
+    "rtl/port/ccm_tx_link.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "rx_fclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low"
+    },
+    {
+      "port": "rx_rst_n",
+      "active": "low"
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "ccm_tb",
+    "files": [
+      "rtl/top/ccm_data_buffer.sv",
+      "rtl/top/ccm_mesh_if.sv",
+      "rtl/top/ccm_mesh_in_line_stage.sv",
+      "rtl/top/ccm_mesh_in_stage.sv",
+      "rtl/top/ccm_reservation.sv",
+      "rtl/top/ccm_rr_arbiter.sv",
+      "rtl/top/ccm_skid_buffer.sv",
+      "rtl/top/ccm_top.sv",
+      "rtl/top/ccm_top_regs.sv",
+      "rtl/top/ccm_tracker.sv",
+      "rtl/top/ccm_tracker_find_first.sv",
+      "tb/ccm_tb_pkg.sv",
+      "tb/ccm_clock_source.sv",
+      "tb/ccm_link_agent.sv",
+      "tb/ccm_mesh_agent.sv",
+      "tb/ccm_ring_agent.sv",
+      "tb/ccm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=all_req +seed=2",
+      "+test=tracker +seed=3",
+      "+test=retry_stall +seed=4",
+      "+test=lines_full +seed=5",
+      "+test=crc_error +seed=6",
+      "+test=resets_alone +seed=7",
+      "+test=resets_min +seed=8",
+      "+test=link +seed=9"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ccm_ref_model.svh",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ccm_port/config.mk",
+    "sdc": [
+      "constraints/ccm_port.func.sdc",
+      "constraints/ccm_port.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mesh_flits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,36 @@
+include = "signoff/ccm_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ccm_top/1_synth.v"
+odb = "build/ccm_top/6_final.odb"
+gds = "build/ccm_top/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "ccm_port"
+lef = "build/ccm_port/ccm_port.lef"
+gds = "build/ccm_port/6_final.gds"
+lib = { slow = "build/ccm_port/ccm_port_slow.lib", fast = "build/ccm_port/ccm_port_fast.lib", typical = "build/ccm_port/ccm_port_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ccm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccm_top.shift.sdc"]
+
+# PHY and mesh pins: drivers and loads of the specification's interfaces
+[[timing.port]]
+name = ["p*_rx_data*", "p*_tx_data*", "mesh_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
