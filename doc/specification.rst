@@ -336,7 +336,9 @@ An end that enters DOWN stays there for 64 flits and ignores the partner's
 state fields meanwhile. That is longer than the link's round trip, so flits
 that the partner sent before it saw the DOWN cannot carry either end into a
 new ACTIVE on stale state. Credits and answers are taken only in ACTIVE;
-locked and active are taken from every CRC-good flit.
+locked and active are taken from every CRC-good flit. The flit that takes an
+end from ARMED to ACTIVE counts as received in ACTIVE, since the partner may
+already return credits in it.
 
 Credits are returned only in ACTIVE, and in ACTIVE only once the partner has
 shown active 1, so the partner is in ACTIVE and counting when the first

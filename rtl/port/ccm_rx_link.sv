@@ -5,8 +5,10 @@
 // one XOR tree and every consecutive pair is tried while the receiver hunts.
 // It locks after two good NULL flits in a row at the same alignment and then
 // checks flits at their boundaries only; a bad flit after lock is counted and
-// stops the link until the next link reset. Decoded fields leave through
-// registers in the cycle after beat 1.
+// stops the link until the next link reset. After entering DOWN the link
+// holds there for 64 flits and ignores the partner's state fields, so flits
+// sent before the partner saw our DOWN cannot bring the link up again.
+// Decoded fields leave through registers in the cycle after beat 1.
 module ccm_rx_link (
     input  logic         core_clk,
     input  logic         link_rst_n,
@@ -136,14 +138,15 @@ module ccm_rx_link (
     logic [1:0] state_next;
     logic       partner_locked_q;
     logic       partner_active_q;
+    logic       hold_done;
 
     function automatic logic [1:0] state_after(logic [1:0] state, logic good, logic bad, logic locked,
-                                               logic partner_locked_seen, logic active);
+                                               logic partner_locked_seen, logic active, logic held_long_enough);
         logic [1:0] next;
         next = state;
         case (state)
             STATE_DOWN: begin
-                if (locked && partner_locked_seen) begin
+                if (locked && partner_locked_seen && held_long_enough) begin
                     next = STATE_ARMED;
                 end
             end
@@ -167,8 +170,10 @@ module ccm_rx_link (
         return next;
     endfunction
 
-    assign state_if_match    = state_after(state_q, good_if_match, bad_if_match, locked_q, partner_locked_q, flit_active);
-    assign state_if_mismatch = state_after(state_q, 1'b0, bad_if_mismatch, locked_q, partner_locked_q, flit_active);
+    assign state_if_match    = state_after(state_q, good_if_match, bad_if_match, locked_q, partner_locked_q,
+                                           flit_active, hold_done);
+    assign state_if_mismatch = state_after(state_q, 1'b0, bad_if_mismatch, locked_q, partner_locked_q,
+                                           flit_active, hold_done);
     assign state_next        = crc_match ? state_if_match : state_if_mismatch;
 
     always_ff @(posedge core_clk) begin
@@ -186,13 +191,31 @@ module ccm_rx_link (
     assign link_state = state_q;
     assign rx_locked  = locked_q;
 
-    // Partner's view, from the last good flit
-    logic control_taken;
+    // Hold in DOWN for 64 flits, counted as 128 received beats rather than core cycles
+    localparam int HOLD_BEATS = 128;
 
-    assign control_taken = crc_match && good_if_match && (state_q != STATE_STOPPED);
+    logic [7:0] hold_count_q;
+    logic       holding;
 
     always_ff @(posedge core_clk) begin
-        if (!link_rst_n || rx_lanes_reset) begin
+        if (!link_rst_n || (state_q != STATE_DOWN)) begin
+            hold_count_q <= 8'(HOLD_BEATS);
+        end else if (rx_beat_valid && !hold_done) begin
+            hold_count_q <= hold_count_q - 1'b1;
+        end
+    end
+
+    assign hold_done = (hold_count_q == 8'd0);
+    assign holding   = (state_q == STATE_DOWN) && !hold_done;
+
+    // Partner's view, from the last good flit after lock. The flit that
+    // completes the lock is not taken, and nothing is taken while holding.
+    logic control_taken;
+
+    assign control_taken = crc_match && good_if_match && locked_q && (state_q != STATE_STOPPED);
+
+    always_ff @(posedge core_clk) begin
+        if (!link_rst_n || rx_lanes_reset || holding) begin
             partner_locked_q <= 1'b0;
             partner_active_q <= 1'b0;
         end else if (control_taken) begin

@@ -440,13 +440,38 @@ module lanes_tb;
         end
     end
 
-    // Link down events
-    int down_events = 0;
+    // DOWN must last at least 128 received beats (64 flits). Beats are
+    // counted at the clock edge, where the receive link counts them.
+    int beats_in_down = 0;
+    int last_down_beats = 0;
+
+    always @(posedge core_clk) begin
+        if (!link_rst_n || link_state != DOWN) begin
+            beats_in_down <= 0;
+        end else if (rx_beat_valid) begin
+            beats_in_down <= beats_in_down + 1;
+        end
+    end
+
+    // Link down events and activations
+    int         down_events = 0;
+    int         activations = 0;
+    logic [1:0] state_seen = DOWN;
 
     always @(negedge core_clk) begin
+        if (link_rst_n && link_state == ARMED && state_seen == DOWN) begin
+            last_down_beats = beats_in_down;
+            if (beats_in_down < 128) begin
+                fail($sformatf("left DOWN after %0d received beats", beats_in_down));
+            end
+        end
         if (link_rst_n && link_down_event) begin
             down_events++;
         end
+        if (link_state == ACTIVE && state_seen != ACTIVE) begin
+            activations++;
+        end
+        state_seen = link_state;
     end
 
     // Wire noise while hunting: two of every four beats are corrupted, so
@@ -530,6 +555,7 @@ module lanes_tb;
 
     real offset;
     int  down_before;
+    int  activations_before;
 
     initial begin
         // Bring-up
@@ -543,14 +569,19 @@ module lanes_tb;
 
         // Partner leaves ACTIVE
         down_before = down_events;
+        activations_before = activations;
         loss_allowed = 1'b1;
         send_inactive = 1'b1;
         wait_ns(50.0);
         wait_active("partner inactive");
-        // Flits in flight on the loop can take the link up and down a few
-        // times before it settles, so only the first event is required.
-        if (down_events == down_before || down_events > down_before + 8) begin
-            fail($sformatf("%0d link_down_events when the partner left ACTIVE", down_events - down_before));
+        // The hold in DOWN outlasts the flits in flight, so the link goes
+        // through DOWN, ARMED and ACTIVE exactly once.
+        wait_ns(500.0);
+        $display("%t partner left ACTIVE: %0d link_down_events, %0d activations, %0d beats in DOWN", $realtime,
+                 down_events - down_before, activations - activations_before, last_down_beats);
+        if (down_events != down_before + 1 || activations != activations_before + 1) begin
+            fail($sformatf("%0d link_down_events and %0d activations when the partner left ACTIVE",
+                           down_events - down_before, activations - activations_before));
         end
         wait_messages(100);
 
