@@ -29,8 +29,20 @@ sdc = ["constraints/ccm_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ccm_top.shift.sdc"]
 
-# PHY and mesh pins: drivers and loads of the specification's interfaces
+# PHY and mesh pins: drivers and loads of the specification's interfaces.
+# The drivers are BUFx4 of the flops' flavour, which is LVT.
 [[timing.port]]
-name = ["p*_rx_data*", "p*_tx_data*", "mesh_*"]
-driver = "BUFx4_ASAP7_75t_R"
+name = ["p*_rx_data*", "p*_tx_data*", "p*_tx_fclk", "mesh_*"]
+driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Scan ports in functional mode, where scan_en holds them idle
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"

@@ -234,7 +234,9 @@ module ccm_data_buffer #(
 
         always_ff @(posedge request_clk) begin
             line_q <= up_dathdr_line[p];
-            hdr_q <= {up_dathdr[p][95:64], 2'(p), up_dathdr[p][61:0]};
+            // Entry and cmp are zero on a drained line; the port's own copies
+            // of those bits are tied off inside the partition
+            hdr_q <= {1'b0, up_dathdr[p][94:73], 9'd0, 2'(p), up_dathdr[p][61:0]};
         end
 
         assign dreq_line[p] = line_q;

@@ -150,11 +150,11 @@ module ccm_mesh_if (
         );
 
         always_ff @(posedge snp_clk) begin
-            snp_q <= {up_snp_hdr[p][95:64], 2'(p), up_snp_hdr[p][61:0]};
+            snp_q <= {1'b0, up_snp_hdr[p][94:73], 9'd0, 2'(p), up_snp_hdr[p][61:0]};
         end
 
         always_ff @(posedge rsp_clk) begin
-            rsp_q <= {up_rsp_hdr[p][95:64], 2'(p), up_rsp_hdr[p][61:0]};
+            rsp_q <= {1'b0, up_rsp_hdr[p][94:73], 9'd0, 2'(p), up_rsp_hdr[p][61:0]};
         end
 
         assign snp_hdr[p] = snp_q;

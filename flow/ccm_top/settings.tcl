@@ -1,0 +1,31 @@
+# ccm_top settings of the team's stages
+
+# Floorplan
+set core_utilization 0.52
+# Growth through the clock tree and repair, on top of the scan flops
+set area_growth 1.15
+# Width over height that the outline aims at
+set die_aspect 2.0
+set core_margin_rows 4
+# Plain channels between partitions, and the top rows south of them
+set partition_channel 6.0
+set south_strip 2.0
+# Band between the partitions and the bank row for the four buses, the
+# crossbar and the mesh interface
+set bus_band 31.0
+# Pin channel of the tracker SRAM pair, and the shared channel of each bank
+# pair for its write muxes and read registers
+set tracker_channel 12.56
+set bank_channel 17.0
+# Keep-out at the north-east corner for the chip's monitors
+set keepout_size 25.0
+
+# Scan chains of the top's own flops, numbered as at the ports
+set scan_chains {24 core_clk 25 core_clk 26 core_clk 27 core_clk 28 ring_clk}
+
+# Placement
+set place_density 0.58
+
+# Routing
+set max_routing_layer M7
+set max_supply_layer M7
