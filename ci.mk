@@ -9,7 +9,7 @@ ci: ci-function ci-port-flow ci-early-port ci-early-top check-floorplan check-fl
 	@echo "CI: every check passed"
 
 ci-function:
-	signoff run signoff/ccm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
+	signoff run signoff/ccm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
 
 ci-port-flow: $(P)/3_place.odb
 
