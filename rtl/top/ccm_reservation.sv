@@ -1,10 +1,9 @@
-// Credit reservation for the tracker. We count the free entries, used[p] for
-// each port (held plus reserved entries), the reservations and the shared
-// slack, decide accept or retry for the two requests of a cycle, and keep the
-// retried requesters in per-port FIFOs with age stamps. The events of one
-// cycle act in the order link flush, entry free, allocation, grant; each step
-// compares used[p] with the floor and moves the slack register by the exact
-// amount, so free >= sum(unclaimed) + R holds after every edge.
+// Credit reservation for the tracker. We keep the free entries, used[p] and
+// the reservations of each port and the exact shared slack in registers, and
+// apply the events of a cycle in order: link flush, the two accept or retry
+// decisions (the second on the counts after the first), the free order for a
+// completed entry, then the slack grant. Retried requesters wait in per-port
+// FIFOs with age stamps until their grant has been sent.
 module ccm_reservation #(
     parameter int TRACKER_ENTRIES = 512,
     parameter int TRACKER_FLOOR = 16,
@@ -14,20 +13,22 @@ module ccm_reservation #(
     input  logic            rst_n,
     input  logic [3:0]      link_active,
 
-    // Requests decided this cycle
+    // Requests decided this cycle; inactive means the port's link was down
+    // at some point since the request was taken
     input  logic            even_valid,
     input  logic [1:0]      even_port,
     input  logic            even_resend,
+    input  logic            even_inactive,
     input  logic [9:0]      even_tag,
     output logic            even_accept,
     input  logic            odd_valid,
     input  logic [1:0]      odd_port,
     input  logic            odd_resend,
+    input  logic            odd_inactive,
     input  logic [9:0]      odd_tag,
     output logic            odd_accept,
-    input  logic [3:0]      resend_pending,
 
-    // Entry freed
+    // Entry freed by a completion, allocatable from the next cycle
     input  logic            free_valid,
     input  logic [1:0]      free_port,
 
@@ -53,25 +54,13 @@ module ccm_reservation #(
     localparam int RESERVED = $clog2(REQ_CREDITS) + 1;
     localparam int INITIAL_SLACK = TRACKER_ENTRIES - 4 * TRACKER_FLOOR;
 
-    // Accounting. The wide counters keep last cycle's value and the change
-    // made in it, and every compare is made on the base against the pending
-    // change, so no wide adder sits between a decision and the next one.
-    logic [COUNT-1:0] free_base;
-    logic signed [2:0] free_change;
-    logic [COUNT-1:0] slack_base;
-    logic [3:0] slack_gain_last;
-    logic [2:0] slack_loss_last;
-    logic [COUNT-1:0] used_base [4];
-    logic signed [2:0] used_change [4];
+    // Counters at the start of the cycle
     logic [COUNT-1:0] free_count;
     logic [COUNT-1:0] slack;
     logic [COUNT-1:0] used [4];
-    logic [7:0] used_reaches [4];
-    logic signed [2:0] used_step [4];
     logic [RESERVED-1:0] reserved [4];
-    logic [RESERVED-1:0] stale [4];
 
-    // Retry FIFOs: grant_head..wait_head reserved, not yet announced;
+    // Retry FIFOs: grant_head..wait_head reserved and not yet announced,
     // wait_head..tail waiting
     logic [9:0] retry_tag [4][DEPTH];
     logic [AGE-1:0] retry_age [4][DEPTH];
@@ -80,80 +69,23 @@ module ccm_reservation #(
     logic [POINTER-1:0] grant_head [4];
     logic [AGE-1:0] age_count;
 
-    // Per-port view
+    // Flush step
     logic [3:0] flushing;
     logic [POINTER-1:0] waiting [4];
     logic [POINTER-1:0] occupancy [4];
+    logic [RESERVED-1:0] flush_gain [4];
+    logic [3:0] gain_any;
+    logic gain_one;
+    logic gain_two;
+    logic slack_one;
+    logic slack_two;
     logic [3:0] has_waiter;
     logic any_waiter;
-    logic [3:0] keep_reservation;
-    logic [RESERVED-1:0] flushable [4];
-    logic [3:0] drop_reservation;
-    logic [3:0] level [4];
+    logic [3:0] under;
+    logic [3:0] at_floor;
     logic [AGE-1:0] head_age [4];
     logic [3:0] oldest;
     logic [1:0] oldest_port;
-
-    // Free step
-    logic under_after_free;
-    logic rule_own;
-    logic rule_shared;
-    logic [3:0] freed_from;
-
-    // Allocation step
-    logic [1:0] even_steps;
-    logic [1:0] odd_steps;
-    logic even_under;
-    logic odd_under;
-    logic even_reserved;
-    logic odd_reserved;
-    logic even_shared;
-    logic odd_shared;
-    logic even_queue;
-    logic odd_queue;
-    logic slack_one;
-    logic slack_two;
-    logic [3:0] new_accepted;
-    logic [3:0] resend_accepted;
-    logic [3:0] retried_inactive;
-
-    // Grant step
-    logic slack_grant;
-    logic grant_valid;
-    logic grant_counted;
-    logic [1:0] grant_port;
-    logic grant_level_kept;
-    logic grant_level_taken;
-    logic grant_level;
-
-    logic [3:0] slack_gain;
-    logic [2:0] slack_loss;
-
-    // Reservations of a flushed port are dropped one a cycle, so that every
-    // drop needs only the fixed floor compares. A partner restart can bring
-    // the link back sooner, so what is left stays counted as stale and keeps
-    // draining, apart from the reservations granted after the restart.
-    // Counter values of this cycle, for the updates and the checks
-    always_comb begin
-        free_count = free_base + COUNT'(free_change);
-        slack = slack_base + COUNT'(slack_gain_last) - COUNT'(slack_loss_last);
-        for (int p = 0; p < 4; p++) begin
-            used[p] = used_base[p] + COUNT'(used_change[p]);
-        end
-    end
-
-    // level[p][k] is used[p] >= TRACKER_FLOOR - 1 + k, taken from the base
-    // compares used_reaches[p][m] (used_base[p] >= TRACKER_FLOOR - 3 + m)
-    always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            for (int m = 0; m < 8; m++) begin
-                used_reaches[p][m] = int'(used_base[p]) >= TRACKER_FLOOR - 3 + m;
-            end
-            for (int k = 0; k < 4; k++) begin
-                level[p][k] = used_reaches[p][3'(k + 2) - 3'(used_change[p])];
-            end
-        end
-    end
 
     always_comb begin
         for (int p = 0; p < 4; p++) begin
@@ -161,13 +93,44 @@ module ccm_reservation #(
             waiting[p] = tail[p] - wait_head[p];
             occupancy[p] = tail[p] - grant_head[p];
             has_waiter[p] = (tail[p] != wait_head[p]) && link_active[p];
-            keep_reservation[p] = resend_pending[p] && (reserved[p] != '0);
-            flushable[p] = flushing[p] ? (reserved[p] - RESERVED'(keep_reservation[p])) : stale[p];
-            drop_reservation[p] = flushing[p] ? ((reserved[p] != '0) && !((reserved[p] == RESERVED'(1)) && keep_reservation[p]))
-                                              : (stale[p] != '0);
             head_age[p] = retry_age[p][wait_head[p][INDEX-1:0]];
+
+            // Dropped reservations above the floor go to the slack
+            if (!flushing[p] || (int'(used[p]) <= TRACKER_FLOOR)) begin
+                flush_gain[p] = '0;
+            end else if (int'(used[p]) - TRACKER_FLOOR >= int'(reserved[p])) begin
+                flush_gain[p] = reserved[p];
+            end else begin
+                flush_gain[p] = RESERVED'(int'(used[p]) - TRACKER_FLOOR);
+            end
+            gain_any[p] = flush_gain[p] != '0;
+
+            // Floor compares on used[p] after the flush
+            if (flushing[p]) begin
+                under[p] = int'(used[p]) < TRACKER_FLOOR + int'(reserved[p]);
+                at_floor[p] = int'(used[p]) <= TRACKER_FLOOR + int'(reserved[p]);
+            end else begin
+                under[p] = int'(used[p]) < TRACKER_FLOOR;
+                at_floor[p] = int'(used[p]) <= TRACKER_FLOOR;
+            end
         end
         any_waiter = |has_waiter;
+
+        // Slack after the flush: above zero, above one
+        gain_one = |gain_any;
+        gain_two = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+            if (flush_gain[p] > RESERVED'(1)) begin
+                gain_two = 1'b1;
+            end
+            for (int q = p + 1; q < 4; q++) begin
+                if (gain_any[p] && gain_any[q]) begin
+                    gain_two = 1'b1;
+                end
+            end
+        end
+        slack_one = (slack != '0) || gain_one;
+        slack_two = (slack > COUNT'(1)) || gain_two || ((slack != '0) && gain_one);
     end
 
     // Oldest waiting head; stamps stay within half the age range
@@ -190,77 +153,105 @@ module ccm_reservation #(
         end
     end
 
-    // Free step: rules 1 to 4 of the free order
+    // Accept or retry, even side first
+    logic even_new;
+    logic even_under;
+    logic even_shared;
+    logic even_queue;
+    logic even_drop;
+    logic odd_new;
+    logic odd_under;
+    logic odd_shared;
+    logic odd_queue;
+    logic odd_drop;
+    logic waiter_after_even;
+    logic [3:0] new_accepted;
+    logic [3:0] resend_accepted;
+    logic [3:0] retried_inactive;
+
     always_comb begin
-        under_after_free = drop_reservation[free_port] ? !level[free_port][3] : !level[free_port][2];
-        rule_own = free_valid && under_after_free && has_waiter[free_port];
-        rule_shared = free_valid && !under_after_free && any_waiter;
+        even_new = even_valid && !even_resend;
+        even_under = under[even_port];
+        even_accept = (even_valid && even_resend && !even_inactive)
+                      || (even_new && (even_under || (slack_one && !any_waiter)));
+        even_shared = even_new && even_accept && !even_under;
+        even_queue = even_new && !even_accept && !even_inactive;
+        even_drop = even_new && !even_accept && even_inactive;
+        waiter_after_even = any_waiter || even_queue;
+
+        odd_new = odd_valid && !odd_resend;
+        odd_under = under[odd_port];
+        odd_accept = (odd_valid && odd_resend && !odd_inactive)
+                     || (odd_new && (odd_under || ((even_shared ? slack_two : slack_one) && !waiter_after_even)));
+        odd_shared = odd_new && odd_accept && !odd_under;
+        odd_queue = odd_new && !odd_accept && !odd_inactive;
+        odd_drop = odd_new && !odd_accept && odd_inactive;
+
         for (int p = 0; p < 4; p++) begin
-            freed_from[p] = free_valid && (free_port == 2'(p)) && !rule_own;
+            new_accepted[p] = (even_new && even_accept && (even_port == 2'(p)))
+                              || (odd_new && odd_accept && (odd_port == 2'(p)));
+            resend_accepted[p] = (even_resend && even_accept && (even_port == 2'(p)))
+                                 || (odd_resend && odd_accept && (odd_port == 2'(p)));
+            retried_inactive[p] = (even_drop && (even_port == 2'(p))) || (odd_drop && (odd_port == 2'(p)));
         end
     end
 
-    // Allocation step, even side first
+    // Free order on the counts after the decisions, then the slack grant
+    logic [3:0] waiter_after;
+    logic free_under;
+    logic rule_own;
+    logic rule_oldest;
+    logic rule_slack;
+    logic slack_grant;
+    logic grant_valid;
+    logic [1:0] grant_port;
+    logic [1:0] oldest_after;
+
     always_comb begin
-        // Slack gained last cycle is left out, which only delays its use
-        slack_one = slack_base > COUNT'(slack_loss_last);
-        slack_two = slack_base > COUNT'(slack_loss_last) + COUNT'(1);
-
-        even_steps = 2'(drop_reservation[even_port]) + 2'(freed_from[even_port]);
-        even_under = !level[even_port][even_steps+1];
-        even_reserved = even_resend && (reserved[even_port] > (flushing[even_port] ? RESERVED'(0) : stale[even_port]));
-        even_accept = even_valid && (even_reserved || even_under || (slack_one && !any_waiter));
-        even_shared = even_accept && !even_reserved && !even_under;
-        even_queue = even_valid && !even_accept && link_active[even_port];
-
-        odd_steps = 2'(drop_reservation[odd_port]) + 2'(freed_from[odd_port]);
-        odd_under = !level[odd_port][odd_steps+1];
-        odd_reserved = odd_resend && (reserved[odd_port] > (flushing[odd_port] ? RESERVED'(0) : stale[odd_port]));
-        odd_accept = odd_valid && (odd_reserved || odd_under
-                     || ((even_shared ? slack_two : slack_one) && !any_waiter && !even_queue));
-        odd_shared = odd_accept && !odd_reserved && !odd_under;
-        odd_queue = odd_valid && !odd_accept && link_active[odd_port];
-
         for (int p = 0; p < 4; p++) begin
-            new_accepted[p] = (even_accept && !even_reserved && (even_port == 2'(p)))
-                              || (odd_accept && !odd_reserved && (odd_port == 2'(p)));
-            resend_accepted[p] = (even_accept && even_reserved && (even_port == 2'(p)))
-                                 || (odd_accept && odd_reserved && (odd_port == 2'(p)));
-            retried_inactive[p] = (even_valid && !even_accept && (even_port == 2'(p)) && flushing[p])
-                                  || (odd_valid && !odd_accept && (odd_port == 2'(p)) && flushing[p]);
+            waiter_after[p] = has_waiter[p] || (even_queue && (even_port == 2'(p)))
+                              || (odd_queue && (odd_port == 2'(p)));
         end
+
+        // The new waiters are younger than every head already waiting
+        if (any_waiter) begin
+            oldest_after = oldest_port;
+        end else if (even_queue) begin
+            oldest_after = even_port;
+        end else begin
+            oldest_after = odd_port;
+        end
+
+        // Under its floor without a waiter the entry is kept for the port
+        free_under = new_accepted[free_port] ? under[free_port] : at_floor[free_port];
+        rule_own = free_valid && free_under && waiter_after[free_port];
+        rule_oldest = free_valid && !free_under && (|waiter_after);
+        rule_slack = free_valid && !free_under && !(|waiter_after);
+
+        // One reservation a cycle: a slack grant waits while the free order
+        // reserves, and the slack it would use is still there next cycle. A
+        // shared accept this cycle leaves either no waiter or no slack.
+        slack_grant = !rule_own && !rule_oldest && (|waiter_after) && slack_one && !even_shared && !odd_shared;
+        grant_valid = rule_own || rule_oldest || slack_grant;
+        grant_port = rule_own ? free_port : oldest_after;
     end
 
-    // Grant step: one reservation a cycle at most
-    always_comb begin
-        slack_grant = !rule_own && !rule_shared && slack_one && any_waiter;
-        grant_valid = rule_own || rule_shared || slack_grant;
-        grant_counted = rule_shared || slack_grant;
-        grant_port = rule_own ? free_port : oldest_port;
-        // Both outcomes of the allocation step are compared ahead of it
-        grant_level_kept = freed_from[grant_port] ? level[grant_port][2] : level[grant_port][1];
-        grant_level_taken = freed_from[grant_port] ? level[grant_port][1] : level[grant_port][0];
-        grant_level = new_accepted[grant_port] ? grant_level_taken : grant_level_kept;
-    end
+    // Changes of used[p]
+    logic [3:0] used_gain;
+    logic [3:0] used_loss;
 
-    // Slack change of every step
     always_comb begin
-        slack_gain = 4'(free_valid && !under_after_free);
         for (int p = 0; p < 4; p++) begin
-            slack_gain = slack_gain + 4'(drop_reservation[p] && level[p][2]);
-        end
-        slack_loss = 3'(even_shared) + 3'(odd_shared) + 3'(grant_counted && grant_level);
-        for (int p = 0; p < 4; p++) begin
-            used_step[p] = 3'(new_accepted[p]) + 3'(grant_counted && (grant_port == 2'(p)))
-                           - 3'(drop_reservation[p]) - 3'(freed_from[p]);
+            used_gain[p] = new_accepted[p] || ((rule_oldest || slack_grant) && (grant_port == 2'(p)));
+            used_loss[p] = free_valid && (free_port == 2'(p)) && !rule_own;
         end
     end
 
     // Places released
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            places_freed[p] = (flushing[p] ? 4'(waiting[p]) : 4'd0)
-                              + 4'(drop_reservation[p]) + 4'(retried_inactive[p]);
+            places_freed[p] = (flushing[p] ? (4'(waiting[p]) + 4'(reserved[p])) : 4'd0)
+                              + 4'(retried_inactive[p]);
         end
     end
 
@@ -273,31 +264,36 @@ module ccm_reservation #(
     end
 
     // Counters
+    logic [COUNT-1:0] slack_after_flush;
+
+    always_comb begin
+        slack_after_flush = slack;
+        for (int p = 0; p < 4; p++) begin
+            slack_after_flush = slack_after_flush + COUNT'(flush_gain[p]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            free_base <= COUNT'(TRACKER_ENTRIES);
-            free_change <= '0;
-            slack_base <= COUNT'(INITIAL_SLACK);
-            slack_gain_last <= '0;
-            slack_loss_last <= '0;
+            free_count <= COUNT'(TRACKER_ENTRIES);
+            slack <= COUNT'(INITIAL_SLACK);
             for (int p = 0; p < 4; p++) begin
-                used_base[p] <= '0;
-                used_change[p] <= '0;
+                used[p] <= '0;
                 reserved[p] <= '0;
-                stale[p] <= '0;
             end
         end else begin
-            free_base <= free_count;
-            free_change <= 3'(free_valid) - 3'(even_accept) - 3'(odd_accept);
-            slack_base <= slack;
-            slack_gain_last <= slack_gain;
-            slack_loss_last <= slack_loss;
+            free_count <= free_count + COUNT'(free_valid) - COUNT'(even_accept) - COUNT'(odd_accept);
+            slack <= slack_after_flush + COUNT'(rule_slack) - COUNT'(even_shared) - COUNT'(odd_shared)
+                     - COUNT'(slack_grant);
             for (int p = 0; p < 4; p++) begin
-                used_base[p] <= used[p];
-                used_change[p] <= used_step[p];
-                reserved[p] <= reserved[p] - RESERVED'(drop_reservation[p]) - RESERVED'(resend_accepted[p])
-                               + RESERVED'(grant_valid && (grant_port == 2'(p)));
-                stale[p] <= flushable[p] - RESERVED'(drop_reservation[p]);
+                if (flushing[p]) begin
+                    used[p] <= used[p] - COUNT'(reserved[p]) + COUNT'(used_gain[p]) - COUNT'(used_loss[p]);
+                    reserved[p] <= '0;
+                end else begin
+                    used[p] <= used[p] + COUNT'(used_gain[p]) - COUNT'(used_loss[p]);
+                    reserved[p] <= reserved[p] - RESERVED'(resend_accepted[p])
+                                   + RESERVED'(grant_valid && (grant_port == 2'(p)));
+                end
             end
         end
     end
@@ -371,16 +367,23 @@ module ccm_reservation #(
                 reserved_total = reserved_total + int'(reserved[p]);
             end
             assert (int'(slack) == int'(free_count) - unclaimed - reserved_total);
-            assert (int'(slack) + int'(slack_gain) >= int'(slack_loss));
             assert (int'(free_count) >= int'(even_accept) + int'(odd_accept));
             for (int p = 0; p < 4; p++) begin
-                assert (!has_waiter[p] || level[p][1] || (stale[p] != '0));
-                assert (int'(reserved[p]) <= REQ_CREDITS);
+                assert (!has_waiter[p] || (int'(used[p]) >= TRACKER_FLOOR));
+                assert (int'(reserved[p]) <= int'(used[p]));
+                assert (int'(reserved[p]) + int'(waiting[p]) <= REQ_CREDITS);
                 assert (int'(occupancy[p]) <= DEPTH);
                 if (has_waiter[p]) begin
                     assert (!((age_count - head_age[p]) >= AGE'(1 << (AGE - 1))));
                 end
-                assert (stale[p] <= reserved[p]);
+            end
+
+            // A resend on an active link always has its reservation
+            if (even_valid && even_resend && !even_inactive) begin
+                assert (reserved[even_port] != '0);
+            end
+            if (odd_valid && odd_resend && !odd_inactive) begin
+                assert (reserved[odd_port] != '0);
             end
             if (even_queue) begin
                 assert (int'(occupancy[even_port]) < DEPTH);

@@ -1,10 +1,11 @@
 // Tracker of remote requests. Each port's request waits in an input register
-// for its slot (ports 0 and 1 in even cycles, 2 and 3 in odd ones), is
-// decided by ccm_reservation and, if accepted, takes a prefetched free entry;
-// the answer leaves three or four cycles after the request was taken. Entry
-// words are posted to two single-port SRAMs (even and odd entries), where
-// completion reads come first, then writes, then read-backs of requests that
-// found the forwarding queue full.
+// for its slot (ports 0 and 1 in even cycles, 2 and 3 in odd ones) and is
+// decided by ccm_reservation; an accepted request of the first port takes the
+// lowest free entry and one of the second port the highest. The answer leaves
+// three or four cycles after the request was taken. Entry words are posted to
+// two single-port SRAMs (even and odd entries), where completion reads come
+// first, then writes, then read-backs of requests that found the forwarding
+// queue full.
 module ccm_tracker #(
     parameter int TRACKER_FLOOR = 16,
     parameter int REQ_CREDITS = 8
@@ -46,13 +47,12 @@ module ccm_tracker #(
 
     localparam int ROWS = 256;
     localparam int ENTRIES = 2 * ROWS;
-    localparam int WRITE_DEPTH = 2 * REQ_CREDITS;
+    localparam int SLOTS = REQ_CREDITS;
+    localparam int SLOT_BITS = $clog2(SLOTS);
+    localparam int WRITE_DEPTH = 4 * REQ_CREDITS;
     localparam int WRITE_INDEX = $clog2(WRITE_DEPTH);
     localparam int FORWARD_DEPTH = 4;
 
-    localparam logic [1:0] ENTRY_FREE = 2'd0;
-    localparam logic [1:0] ENTRY_WRITING = 2'd1;
-    localparam logic [1:0] ENTRY_WAIT_FWD = 2'd2;
     localparam logic [1:0] ENTRY_AT_MESH = 2'd3;
 
     localparam logic [1:0] ANSWER_ACCEPT = 2'd0;
@@ -61,13 +61,25 @@ module ccm_tracker #(
 
     // Input registers and slots
 
-    // A decided request stays one more cycle, because its posted write is
-    // built from the input register. The port's next slot comes a cycle
-    // later anyway, so this costs no latency.
+    // Every request at the top holds one of its port's REQ places, so each
+    // port needs REQ_CREDITS request slots. A request is written into a free
+    // slot when taken and keeps it until it is retried or dropped, or until
+    // its posted write is done. The input register holds only the slot
+    // number. A decided request stays valid one more cycle, which costs no
+    // latency because the port's next turn comes a cycle later anyway.
     logic phase;
     logic [3:0] in_valid;
     logic [3:0] in_resend;
-    logic [61:0] in_fields [4];
+    logic [3:0] in_flushed;
+    logic [3:0] inactive;
+    logic [SLOT_BITS-1:0] in_slot [4];
+    logic [61:0] slot_fields [4][SLOTS];
+    logic [7:0] slot_row [4][SLOTS];
+    logic [SLOTS-1:0] slot_busy [4];
+    logic [SLOT_BITS-1:0] free_slot [4];
+    logic [3:0] slot_found;
+    logic [SLOTS-1:0] slot_taken [4];
+    logic [SLOTS-1:0] slot_released [4];
     logic [3:0] take;
     logic [3:0] serve;
     logic [3:0] released;
@@ -79,12 +91,14 @@ module ccm_tracker #(
             serve[p] = in_valid[p] && (phase == (p >= 2));
         end
         in_valid_next = take | (in_valid & ~released);
+        inactive = ~up_link_active | in_flushed;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             phase <= 1'b0;
             in_valid <= '0;
+            in_flushed <= '0;
             released <= '0;
             up_req_ready <= '0;
         end else begin
@@ -92,14 +106,49 @@ module ccm_tracker #(
             in_valid <= in_valid_next;
             released <= serve;
             up_req_ready <= ~in_valid_next | serve;
+
+            // A link that drops while a request waits here has flushed
+            // its reservations and retry FIFO, so the request is decided
+            // as one of an inactive port even if the link is back
+            for (int p = 0; p < 4; p++) begin
+                if (take[p]) begin
+                    in_flushed[p] <= !up_link_active[p];
+                end else if (!up_link_active[p]) begin
+                    in_flushed[p] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // Lowest free slot of each port
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            slot_found[p] = 1'b0;
+            free_slot[p] = '0;
+            for (int k = SLOTS - 1; k >= 0; k--) begin
+                if (!slot_busy[p][k]) begin
+                    slot_found[p] = 1'b1;
+                    free_slot[p] = SLOT_BITS'(k);
+                end
+            end
+            slot_taken[p] = take[p] ? (SLOTS'(1) << free_slot[p]) : '0;
         end
     end
 
     for (genvar p = 0; p < 4; p++) begin : g_input
         always_ff @(posedge clk) begin
             if (take[p]) begin
-                in_fields[p] <= up_req_hdr[p][61:0];
+                in_slot[p] <= free_slot[p];
                 in_resend[p] <= up_req_resend[p];
+                slot_fields[p][free_slot[p]] <= up_req_hdr[p][61:0];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                slot_busy[p] <= '0;
+            end else begin
+                slot_busy[p] <= (slot_busy[p] | slot_taken[p]) & ~slot_released[p];
             end
         end
     end
@@ -120,8 +169,8 @@ module ccm_tracker #(
         odd_port = phase ? 2'd3 : 2'd1;
         even_valid = serve[even_port];
         odd_valid = serve[odd_port];
-        even_tag = in_fields[even_port][55:46];
-        odd_tag = in_fields[odd_port][55:46];
+        even_tag = slot_fields[even_port][in_slot[even_port]][55:46];
+        odd_tag = slot_fields[odd_port][in_slot[odd_port]][55:46];
     end
 
     assign even_take = even_valid && even_accept;
@@ -147,14 +196,15 @@ module ccm_tracker #(
         .even_valid    (even_valid),
         .even_port     (even_port),
         .even_resend   (in_resend[even_port]),
+        .even_inactive (inactive[even_port]),
         .even_tag      (even_tag),
         .even_accept   (even_accept),
         .odd_valid     (odd_valid),
         .odd_port      (odd_port),
         .odd_resend    (in_resend[odd_port]),
+        .odd_inactive  (inactive[odd_port]),
         .odd_tag       (odd_tag),
         .odd_accept    (odd_accept),
-        .resend_pending(in_valid & ~released & in_resend),
         .free_valid    (free_valid),
         .free_port     (free_port),
         .grant_ready   (grant_ready),
@@ -173,159 +223,62 @@ module ccm_tracker #(
     logic [ENTRIES-1:0] entry_orphan;
     logic [ENTRIES-1:0] port_low;
     logic [ENTRIES-1:0] port_high;
-    logic [ROWS-1:0] free_rows [2];
     logic [ROWS-1:0] waiting_rows [2];
 
     always_comb begin
         for (int s = 0; s < 2; s++) begin
             for (int r = 0; r < ROWS; r++) begin
-                free_rows[s][r] = !state_high[2*r+s] && !state_low[2*r+s];
                 waiting_rows[s][r] = state_high[2*r+s] && !state_low[2*r+s];
             end
         end
     end
 
-    // Free entry candidates
+    // Entry choice
 
-    // Each parity keeps its lowest and highest free row in flops. A row freed
-    // by a completion shows up here two cycles later, when ccm_reservation
-    // counts it, so every accepted request finds a candidate.
-    logic [1:0] low_valid;
-    logic [1:0] high_valid;
-    logic [7:0] low_row [2];
-    logic [7:0] high_row [2];
-    logic [ROWS-1:0] candidate_rows [2];
-    logic [1:0] first_found;
-    logic [1:0] last_found;
-    logic [7:0] first_row [2];
-    logic [7:0] last_row [2];
-    logic [1:0] use_low;
-    logic [1:0] use_high;
+    // Entries allocated in the decision stage are still FREE in the state
+    // flops for one more cycle, so they are masked here. An entry freed by a
+    // completion turns FREE at the end of the cycle in which ccm_reservation
+    // counts it, so it is allocatable from the next cycle on.
+    logic [ENTRIES-1:0] allocatable;
+    logic [ENTRIES-1:0] hit_alloc [2];
+    logic lowest_found;
+    logic highest_found;
     logic [8:0] even_entry;
     logic [8:0] odd_entry;
 
     always_comb begin
-        for (int s = 0; s < 2; s++) begin
-            candidate_rows[s] = free_rows[s];
-            if (low_valid[s]) begin
-                candidate_rows[s][low_row[s]] = 1'b0;
-            end
-            if (high_valid[s]) begin
-                candidate_rows[s][high_row[s]] = 1'b0;
-            end
+        for (int e = 0; e < ENTRIES; e++) begin
+            allocatable[e] = !state_high[e] && !state_low[e] && !hit_alloc[0][e] && !hit_alloc[1][e];
         end
     end
 
-    for (genvar s = 0; s < 2; s++) begin : g_candidate
-        ccm_tracker_find_first #(
-            .WIDTH   (ROWS),
-            .FROM_TOP(1'b0)
-        ) u_first (
-            .vector(candidate_rows[s]),
-            .found (first_found[s]),
-            .index (first_row[s])
-        );
+    ccm_tracker_find_first #(
+        .WIDTH   (ENTRIES),
+        .FROM_TOP(1'b0)
+    ) u_lowest (
+        .vector(allocatable),
+        .found (lowest_found),
+        .index (even_entry)
+    );
 
-        ccm_tracker_find_first #(
-            .WIDTH   (ROWS),
-            .FROM_TOP(1'b1)
-        ) u_last (
-            .vector(candidate_rows[s]),
-            .found (last_found[s]),
-            .index (last_row[s])
-        );
-    end
-
-    // An allocator takes its own parity's first candidate and falls back to
-    // the other parity only when its own is empty. It then takes the high
-    // candidate if the other allocator has a request too, so that both can
-    // be accepted. The choice waits for no decision, which keeps the entry
-    // decode beside the accept logic; accounting guarantees that two
-    // accepts in one parity find two candidates there.
-    logic [1:0] first_valid;
-    logic [7:0] first_choice [2];
-    logic [1:0] first_is_low;
-    logic even_on_high;
-    logic odd_on_high;
-
-    always_comb begin
-        for (int s = 0; s < 2; s++) begin
-            first_valid[s] = low_valid[s] || high_valid[s];
-            first_choice[s] = low_valid[s] ? low_row[s] : high_row[s];
-            first_is_low[s] = low_valid[s];
-        end
-        even_on_high = !first_valid[0] && odd_valid && high_valid[1];
-        odd_on_high = !first_valid[1] && even_valid && high_valid[0];
-        if (first_valid[0]) begin
-            even_entry = {first_choice[0], 1'b0};
-        end else if (even_on_high) begin
-            even_entry = {high_row[1], 1'b1};
-        end else begin
-            even_entry = {first_choice[1], 1'b1};
-        end
-        if (first_valid[1]) begin
-            odd_entry = {first_choice[1], 1'b1};
-        end else if (odd_on_high) begin
-            odd_entry = {high_row[0], 1'b0};
-        end else begin
-            odd_entry = {first_choice[0], 1'b0};
-        end
-    end
-
-    // Candidates taken
-    always_comb begin
-        use_low = '0;
-        use_high = '0;
-        if (even_take) begin
-            if (first_valid[0]) begin
-                use_low[0] = first_is_low[0];
-                use_high[0] = !first_is_low[0];
-            end else if (even_on_high) begin
-                use_high[1] = 1'b1;
-            end else begin
-                use_low[1] = first_is_low[1];
-                use_high[1] = !first_is_low[1];
-            end
-        end
-        if (odd_take) begin
-            if (first_valid[1]) begin
-                use_low[1] = use_low[1] || first_is_low[1];
-                use_high[1] = use_high[1] || !first_is_low[1];
-            end else if (odd_on_high) begin
-                use_high[0] = 1'b1;
-            end else begin
-                use_low[0] = use_low[0] || first_is_low[0];
-                use_high[0] = use_high[0] || !first_is_low[0];
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            low_valid <= '0;
-            high_valid <= '0;
-        end else begin
-            for (int s = 0; s < 2; s++) begin
-                if (use_low[s] || !low_valid[s]) begin
-                    low_valid[s] <= first_found[s];
-                    low_row[s] <= first_row[s];
-                end
-                if (use_high[s] || !high_valid[s]) begin
-                    high_valid[s] <= last_found[s]
-                                     && !((use_low[s] || !low_valid[s]) && (last_row[s] == first_row[s]));
-                    high_row[s] <= last_row[s];
-                end
-            end
-        end
-    end
+    ccm_tracker_find_first #(
+        .WIDTH   (ENTRIES),
+        .FROM_TOP(1'b1)
+    ) u_highest (
+        .vector(allocatable),
+        .found (highest_found),
+        .index (odd_entry)
+    );
 
     // Decision stage and answers
 
     logic [1:0] decided_valid;
     logic [1:0] decided_accept;
+    logic [1:0] decided_inactive;
     logic [1:0] decided_port [2];
     logic [8:0] decided_entry [2];
-    logic [63:0] decided_word [2];
+    logic [SLOT_BITS-1:0] decided_slot [2];
+    logic [9:0] decided_tag [2];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -337,20 +290,29 @@ module ccm_tracker #(
 
     always_ff @(posedge clk) begin
         decided_accept <= {odd_accept, even_accept};
+        decided_inactive <= {inactive[odd_port], inactive[even_port]};
         decided_port[0] <= even_port;
         decided_port[1] <= odd_port;
         decided_entry[0] <= even_entry;
         decided_entry[1] <= odd_entry;
+        decided_slot[0] <= in_slot[even_port];
+        decided_slot[1] <= in_slot[odd_port];
+        decided_tag[0] <= even_tag;
+        decided_tag[1] <= odd_tag;
     end
 
-    always_comb begin
+    // An accepted request's slot learns its entry row
+    always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
-            decided_word[d] = {decided_port[d], in_fields[decided_port[d]]};
+            if (decided_valid[d] && decided_accept[d]) begin
+                slot_row[decided_port[d]][decided_slot[d]] <= decided_entry[d][8:1];
+            end
         end
     end
 
     // An accept or retry always wins the port's answer register; it comes
-    // at most every second cycle, so grants use the cycles between
+    // at most every second cycle, so grants use the cycles between. A
+    // request decided for an inactive port gets no answer.
     logic [3:0] answer_hit;
     logic [3:0] answer_accept;
     logic [9:0] answer_tag [4];
@@ -359,11 +321,12 @@ module ccm_tracker #(
         for (int p = 0; p < 4; p++) begin
             answer_hit[p] = 1'b0;
             answer_accept[p] = 1'b0;
-            answer_tag[p] = in_fields[p][55:46];
+            answer_tag[p] = decided_tag[0];
             for (int d = 0; d < 2; d++) begin
-                if (decided_valid[d] && (decided_port[d] == 2'(p))) begin
+                if (decided_valid[d] && !decided_inactive[d] && (decided_port[d] == 2'(p))) begin
                     answer_hit[p] = 1'b1;
                     answer_accept[p] = decided_accept[d];
+                    answer_tag[p] = decided_tag[d];
                 end
             end
             grant_taken[p] = grant_ready[p] && !answer_hit[p];
@@ -392,57 +355,70 @@ module ccm_tracker #(
         end
     end
 
-    // Posted write FIFOs
+    // Posted write queues
 
-    // One FIFO per allocator. Each allocator serves two ports, and every
-    // waiting write holds one of their REQ places, so 16 places never
-    // overflow. A write goes to the SRAM of its entry, normally the
-    // allocator's own parity.
-    logic [1:0] write_push;
-    logic [1:0] write_pop;
+    // One queue of slot numbers per SRAM, filled in the decision stage with
+    // up to two requests a cycle. Every waiting write holds a REQ place, so
+    // neither queue can hold more than the 32 places of all four ports.
     logic [WRITE_INDEX:0] write_count [2];
-    logic [72:0] write_head [2];
+    logic [4:0] write_head [2];
+    logic [1:0] write_pop;
 
-    for (genvar f = 0; f < 2; f++) begin : g_write
-        logic [72:0] store [WRITE_DEPTH];
-        logic [WRITE_INDEX-1:0] read_pointer;
-        logic [WRITE_INDEX-1:0] write_pointer;
+    for (genvar s = 0; s < 2; s++) begin : g_write
+        logic [4:0] store [WRITE_DEPTH];
+        logic [WRITE_INDEX:0] read_pointer;
+        logic [WRITE_INDEX:0] write_pointer;
+        logic [1:0] push;
+        logic [4:0] push_slot [2];
+
+        always_comb begin
+            push = '0;
+            push_slot[0] = {decided_port[0], decided_slot[0]};
+            push_slot[1] = {decided_port[1], decided_slot[1]};
+            for (int d = 0; d < 2; d++) begin
+                push[d] = decided_valid[d] && decided_accept[d] && (decided_entry[d][0] == s[0]);
+            end
+            if (!push[0]) begin
+                push_slot[0] = push_slot[1];
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 read_pointer <= '0;
                 write_pointer <= '0;
-                write_count[f] <= '0;
             end else begin
-                if (write_push[f]) begin
-                    write_pointer <= write_pointer + WRITE_INDEX'(1);
+                write_pointer <= write_pointer + (WRITE_INDEX + 1)'(push[0]) + (WRITE_INDEX + 1)'(push[1]);
+                if (write_pop[s]) begin
+                    read_pointer <= read_pointer + (WRITE_INDEX + 1)'(1);
                 end
-                if (write_pop[f]) begin
-                    read_pointer <= read_pointer + WRITE_INDEX'(1);
-                end
-                write_count[f] <= write_count[f] + (WRITE_INDEX + 1)'(write_push[f])
-                                  - (WRITE_INDEX + 1)'(write_pop[f]);
             end
         end
 
         always_ff @(posedge clk) begin
-            if (write_push[f]) begin
-                store[write_pointer] <= {decided_entry[f], decided_word[f]};
+            if (push[0] || push[1]) begin
+                store[write_pointer[WRITE_INDEX-1:0]] <= push_slot[0];
+            end
+            if (push[0] && push[1]) begin
+                store[WRITE_INDEX'(write_pointer[WRITE_INDEX-1:0] + WRITE_INDEX'(1))] <= push_slot[1];
             end
         end
 
-        assign write_head[f] = store[read_pointer];
-    end
+        assign write_count[s] = write_pointer - read_pointer;
+        assign write_head[s] = store[read_pointer[WRITE_INDEX-1:0]];
 
-    assign write_push = decided_valid & decided_accept;
+        always_ff @(posedge clk) begin
+            if (rst_n) begin
+                assert (int'(write_count[s]) + int'(push[0]) + int'(push[1]) <= WRITE_DEPTH);
+            end
+        end
+    end
 
     // SRAM ports
 
     logic lookup_valid;
     logic [8:0] lookup_entry;
     logic [1:0] cmp_read;
-    logic [1:0] write_ready;
-    logic [1:0] write_source;
     logic [1:0] write_issue;
     logic [1:0] readback_valid;
     logic [7:0] readback_row [2];
@@ -459,21 +435,15 @@ module ccm_tracker #(
     logic [7:0] sram_addr [2];
     logic [63:0] sram_rdata [2];
 
-    // SRAM s takes the head of FIFO s when it is of parity s, else the
-    // other FIFO's head of parity s. The cycle after a read-back gives its
-    // data to the forwarding FIFO, so no write is issued then.
+    // The cycle after a read-back gives its data to the forwarding FIFO, so
+    // no write is issued then
     always_comb begin
         for (int s = 0; s < 2; s++) begin
             cmp_read[s] = lookup_valid && (lookup_entry[0] == s[0]);
-            if ((write_count[s] != '0) && (write_head[s][64] == s[0])) begin
-                write_ready[s] = 1'b1;
-                write_source[s] = s[0];
-            end else begin
-                write_ready[s] = (write_count[1-s] != '0) && (write_head[1-s][64] == s[0]);
-                write_source[s] = !s[0];
-            end
-            write_data[s] = write_head[write_source[s]];
-            write_issue[s] = !cmp_read[s] && write_ready[s] && !read_back[s];
+            write_data[s] = {slot_row[write_head[s][4:3]][write_head[s][2:0]], s[0], write_head[s][4:3],
+                             slot_fields[write_head[s][4:3]][write_head[s][2:0]]};
+            write_issue[s] = !cmp_read[s] && (write_count[s] != '0) && !read_back[s];
+            write_pop[s] = write_issue[s];
             readback_ok[s] = readback_valid[s] && waiting_rows[s][readback_row[s]]
                              && ((forward_count[s] + 3'(read_back[s])) < 3'(FORWARD_DEPTH));
             readback_issue[s] = !cmp_read[s] && !write_issue[s] && readback_ok[s];
@@ -487,10 +457,21 @@ module ccm_tracker #(
                 sram_addr[s] = readback_row[s];
             end
         end
-        write_pop = '0;
-        for (int s = 0; s < 2; s++) begin
-            if (write_issue[s]) begin
-                write_pop[write_source[s]] = 1'b1;
+    end
+
+    // Slots released by a decision without an entry or by a write
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            slot_released[p] = '0;
+            for (int d = 0; d < 2; d++) begin
+                if (decided_valid[d] && !decided_accept[d] && (decided_port[d] == 2'(p))) begin
+                    slot_released[p][decided_slot[d]] = 1'b1;
+                end
+            end
+            for (int s = 0; s < 2; s++) begin
+                if (write_issue[s] && (write_head[s][4:3] == 2'(p))) begin
+                    slot_released[p][write_head[s][2:0]] = 1'b1;
+                end
             end
         end
     end
@@ -654,8 +635,9 @@ module ccm_tracker #(
 
     // The entry's state and orphan flag are read the cycle after the
     // request and its SRAM word the cycle after that, straight into the
-    // result registers. A second completion of an entry that is freeing now
-    // must not free it again.
+    // result registers. The free is counted in the cycle after the SRAM
+    // read and the entry turns FREE at its end. A second completion of an
+    // entry that is freeing now must not free it again.
     logic found_valid;
     logic found_ok;
     logic found_orphan;
@@ -664,12 +646,14 @@ module ccm_tracker #(
     logic release_entry;
     logic [55:0] found_fields;
     logic [1:0] found_port;
-    logic [1:0] free_delay_valid;
-    logic [1:0] free_delay_port [2];
+    logic free_stage_valid;
+    logic [8:0] free_stage_entry;
+    logic [1:0] free_stage_port;
 
     always_comb begin
         lookup_ok = ({state_high[lookup_entry], state_low[lookup_entry]} == ENTRY_AT_MESH)
-                    && !(found_valid && found_ok && (found_entry == lookup_entry));
+                    && !(found_valid && found_ok && (found_entry == lookup_entry))
+                    && !(free_stage_valid && (free_stage_entry == lookup_entry));
         release_entry = found_valid && found_ok;
         found_fields = sram_rdata[found_entry[0]][55:0];
         found_port = sram_rdata[found_entry[0]][63:62];
@@ -680,12 +664,12 @@ module ccm_tracker #(
             lookup_valid <= 1'b0;
             found_valid <= 1'b0;
             cmp_done_valid <= 1'b0;
-            free_delay_valid <= '0;
+            free_stage_valid <= 1'b0;
         end else begin
             lookup_valid <= cmp_valid;
             found_valid <= lookup_valid;
             cmp_done_valid <= found_valid;
-            free_delay_valid <= {free_delay_valid[0], release_entry};
+            free_stage_valid <= release_entry;
         end
     end
 
@@ -697,77 +681,92 @@ module ccm_tracker #(
         cmp_done_addr <= found_fields[45:0];
         cmp_done_tag <= found_fields[55:46];
         cmp_done_drop <= !found_ok || found_orphan || !up_link_active[found_port];
-        free_delay_port[0] <= found_port;
-        free_delay_port[1] <= free_delay_port[0];
+        free_stage_entry <= found_entry;
+        free_stage_port <= found_port;
     end
 
-    assign free_valid = free_delay_valid[1];
-    assign free_port = free_delay_port[1];
+    assign free_valid = free_stage_valid;
+    assign free_port = free_stage_port;
 
     // Entry state updates
 
-    logic [ENTRIES-1:0] hit_even;
-    logic [ENTRIES-1:0] hit_odd;
+    // Each event names one entry, so one predecoded decoder per event sets
+    // or clears the state bits. The events of a cycle never name the same
+    // entry twice, so no priority is needed between them.
+    function automatic logic [ENTRIES-1:0] decode_entry(input logic [8:0] entry, input logic enable);
+        logic [7:0] low;
+        logic [7:0] middle;
+        logic [7:0] high;
+        for (int i = 0; i < 8; i++) begin
+            low[i] = entry[2:0] == 3'(i);
+            middle[i] = entry[5:3] == 3'(i);
+            high[i] = enable && (entry[8:6] == 3'(i));
+        end
+        for (int e = 0; e < ENTRIES; e++) begin
+            decode_entry[e] = high[e / 64] && middle[(e / 8) % 8] && low[e % 8];
+        end
+    endfunction
+
     logic [ENTRIES-1:0] hit_access;
-    logic [1:0] access_row_hit;
-    logic [7:0] access_row [2];
+    logic [ENTRIES-1:0] hit_park;
+    logic [ENTRIES-1:0] hit_readback;
     logic [ENTRIES-1:0] hit_mesh;
     logic [ENTRIES-1:0] hit_free;
+    logic [ENTRIES-1:0] port_down;
+    logic [1:0] access_row_hit;
+    logic [7:0] access_row [2];
+    logic [1:0] allocated_orphan;
 
     always_comb begin
-        hit_even = (ENTRIES'(1) << even_entry) & {ENTRIES{even_take}};
-        hit_odd = (ENTRIES'(1) << odd_entry) & {ENTRIES{odd_take}};
-        hit_access = '0;
+        for (int d = 0; d < 2; d++) begin
+            allocated_orphan[d] = decided_inactive[d] || !up_link_active[decided_port[d]];
+            hit_alloc[d] = decode_entry(decided_entry[d], decided_valid[d] && decided_accept[d]);
+        end
+
+        // A park and a read-back on one SRAM never meet, so they share its
+        // row decoder
         for (int s = 0; s < 2; s++) begin
             access_row_hit[s] = park[s] || readback_issue[s];
             access_row[s] = park[s] ? write_data[s][72:65] : readback_row[s];
-            if (access_row_hit[s]) begin
-                hit_access = hit_access | (ENTRIES'(1) << {access_row[s], s[0]});
-            end
         end
-        hit_mesh = forward_handshake ? (ENTRIES'(1) << fwd_hdr[72:64]) : '0;
-        hit_free = release_entry ? (ENTRIES'(1) << found_entry) : '0;
+        hit_access = decode_entry({access_row[0], 1'b0}, access_row_hit[0])
+                     | decode_entry({access_row[1], 1'b1}, access_row_hit[1]);
+        for (int e = 0; e < ENTRIES; e++) begin
+            hit_park[e] = hit_access[e] && park[e % 2];
+            hit_readback[e] = hit_access[e] && !park[e % 2];
+            port_down[e] = !up_link_active[{port_high[e], port_low[e]}];
+        end
+        hit_mesh = decode_entry(fwd_hdr[72:64], forward_handshake);
+        hit_free = decode_entry(free_stage_entry, free_stage_valid);
     end
 
-    // An entry of a port whose link is down becomes orphan and stays so
-    // until it frees
+    // FREE 00, WRITING 01, WAIT_FWD 10, AT_MESH 11. An entry of a port whose
+    // link is down, or one decided for an inactive port, becomes orphan and
+    // stays so until it frees.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state_low <= '0;
             state_high <= '0;
             entry_orphan <= '0;
         end else begin
-            for (int e = 0; e < ENTRIES; e++) begin
-                if (hit_even[e] || hit_odd[e]) begin
-                    {state_high[e], state_low[e]} <= ENTRY_WRITING;
-                    entry_orphan[e] <= !up_link_active[hit_even[e] ? even_port : odd_port];
-                end else if (hit_free[e]) begin
-                    {state_high[e], state_low[e]} <= ENTRY_FREE;
-                    entry_orphan[e] <= 1'b0;
-                end else begin
-                    // A park and a read-back on one SRAM never meet, so they
-                    // share its row decoder
-                    if (hit_access[e]) begin
-                        {state_high[e], state_low[e]} <= park[e % 2] ? ENTRY_WAIT_FWD : ENTRY_WRITING;
-                    end else if (hit_mesh[e]) begin
-                        {state_high[e], state_low[e]} <= ENTRY_AT_MESH;
-                    end
-                    if ((state_high[e] || state_low[e]) && !up_link_active[{port_high[e], port_low[e]}]) begin
-                        entry_orphan[e] <= 1'b1;
-                    end
-                end
-            end
+            state_high <= hit_park | hit_mesh | (state_high & ~hit_free & ~hit_readback);
+            state_low <= hit_alloc[0] | hit_alloc[1] | hit_readback | hit_mesh
+                         | (state_low & ~hit_free & ~hit_park);
+            entry_orphan <= (hit_alloc[0] & {ENTRIES{allocated_orphan[0]}})
+                            | (hit_alloc[1] & {ENTRIES{allocated_orphan[1]}})
+                            | (~hit_free & (entry_orphan | ((state_high | state_low) & port_down)));
         end
     end
 
     // The port field is only read while the entry is allocated, so it needs
-    // no reset
+    // no reset. The first allocator serves ports 0 and 2 and the second 1
+    // and 3, so bit 0 of the port names the allocator and bit 1 is the
+    // decision's phase, the same for both.
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
-            if (hit_even[e]) begin
-                {port_high[e], port_low[e]} <= even_port;
-            end else if (hit_odd[e]) begin
-                {port_high[e], port_low[e]} <= odd_port;
+            if (hit_alloc[0][e] || hit_alloc[1][e]) begin
+                port_high[e] <= decided_port[0][1];
+                port_low[e] <= hit_alloc[1][e];
             end
         end
     end
@@ -822,29 +821,31 @@ module ccm_tracker #(
                 assert (!(take[p] && in_valid[p] && !released[p]));
             end
 
-            // Allocation
+            assert (decided_port[0] == {decided_port[1][1], 1'b0});
+            assert (decided_port[1][0]);
+
+            // Allocation: every accept finds a free entry, two accepts two
             if (even_take) begin
-                assert (!state_high[even_entry] && !state_low[even_entry]);
+                assert (lowest_found);
             end
             if (odd_take) begin
-                assert (!state_high[odd_entry] && !state_low[odd_entry]);
+                assert (highest_found);
             end
             if (even_take && odd_take) begin
                 assert (even_entry != odd_entry);
             end
-            for (int s = 0; s < 2; s++) begin
-                assert (!use_low[s] || low_valid[s]);
-                assert (!use_high[s] || high_valid[s]);
-            end
-
-            // Posted writes
-            for (int f = 0; f < 2; f++) begin
-                if (write_push[f]) begin
-                    assert (write_count[f] < (WRITE_INDEX + 1)'(WRITE_DEPTH));
+            for (int d = 0; d < 2; d++) begin
+                if (decided_valid[d] && decided_accept[d]) begin
+                    assert (!state_high[decided_entry[d]] && !state_low[decided_entry[d]]);
                 end
             end
-            if (write_issue[0] && write_issue[1]) begin
-                assert (write_source[0] != write_source[1]);
+
+            // Request slots: a free one at every take, each freed once
+            for (int p = 0; p < 4; p++) begin
+                if (take[p]) begin
+                    assert (slot_found[p]);
+                end
+                assert ((slot_released[p] & ~slot_busy[p]) == '0);
             end
 
             // Entry transitions

@@ -1,4 +1,5 @@
-// Two-level priority encoder: lowest set bit, or highest with FROM_TOP
+// Two-level priority encoder over 16 groups of 16 or 32 bits: lowest set
+// bit, or highest with FROM_TOP
 module ccm_tracker_find_first #(
     parameter int WIDTH = 256,
     parameter bit FROM_TOP = 1'b0
@@ -8,9 +9,9 @@ module ccm_tracker_find_first #(
     output logic [$clog2(WIDTH)-1:0] index
 );
 
-    localparam int GROUP = 16;
-    localparam int GROUPS = WIDTH / GROUP;
-    localparam int GROUP_WIDTH = $clog2(GROUPS);
+    localparam int GROUPS = 16;
+    localparam int GROUP = WIDTH / GROUPS;
+    localparam int GROUP_BITS = $clog2(GROUP);
 
     // Lowest set bit of 16 by halving, four mux levels deep; bit 15 itself
     // is never looked at, since 15 is the answer when bits 14:0 are clear
@@ -25,11 +26,18 @@ module ccm_tracker_find_first #(
         lowest_of_16[0] = lowest_of_16[1] ? !quarter[2] : !quarter[0];
     endfunction
 
+    function automatic logic [4:0] lowest_of_32(input logic [30:0] bits);
+        logic [14:0] half;
+        lowest_of_32[4] = !(|bits[15:0]);
+        half = lowest_of_32[4] ? bits[30:16] : bits[14:0];
+        lowest_of_32[3:0] = lowest_of_16(half);
+    endfunction
+
     logic [WIDTH-1:0] ordered;
-    logic [15:0] group_any;
-    logic [3:0] group_index [GROUPS];
+    logic [GROUPS-1:0] group_any;
+    logic [GROUP_BITS-1:0] group_index [GROUPS];
     logic [3:0] first_group;
-    logic [3:0] first_bit;
+    logic [GROUP_BITS-1:0] first_bit;
 
     // Search from bit 0 of the ordered vector
     always_comb begin
@@ -40,15 +48,18 @@ module ccm_tracker_find_first #(
 
     // Local encoders run beside the group encoder, so only a mux follows
     always_comb begin
-        group_any = '0;
         for (int g = 0; g < GROUPS; g++) begin
             group_any[g] = |ordered[g*GROUP +: GROUP];
-            group_index[g] = lowest_of_16(ordered[g*GROUP +: GROUP-1]);
+            if (GROUP == 32) begin
+                group_index[g] = GROUP_BITS'(lowest_of_32(31'(ordered[g*GROUP +: GROUP])));
+            end else begin
+                group_index[g] = GROUP_BITS'(lowest_of_16(15'(ordered[g*GROUP +: GROUP])));
+            end
         end
         first_group = lowest_of_16(group_any[14:0]);
-        first_bit = group_index[first_group[GROUP_WIDTH-1:0]];
+        first_bit = group_index[first_group];
         found = |group_any;
-        index = FROM_TOP ? ~{first_group[GROUP_WIDTH-1:0], first_bit} : {first_group[GROUP_WIDTH-1:0], first_bit};
+        index = FROM_TOP ? ~{first_group, first_bit} : {first_group, first_bit};
     end
 
 endmodule

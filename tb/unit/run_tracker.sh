@@ -6,7 +6,9 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/tracker/unit"
-tests=(basic floors oldest retry_bound link_flush all_req random)
+tests=(basic floors oldest retry_bound link_flush all_req random
+       mc_allocator_half_empty mc_pair_shares_last_slack mc_grant_meets_answer
+       mc_resend_at_link_down mc_free_meets_allocation)
 
 # build_and_run SOURCE_ROOT BUILD_DIR: prints one line per test, returns
 # the number of failed tests
@@ -37,9 +39,9 @@ build_and_run() {
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
         grep '^FIGURE' "$log"
         if [ $status -eq 0 ] && grep -q "^TEST PASS" "$log" && ! grep -qE "Assertion failed|%Error" "$log"; then
-            printf 'PASS %-12s %5.1f s\n' "$test" "$seconds"
+            printf 'PASS %-26s %5.1f s\n' "$test" "$seconds"
         else
-            printf 'FAIL %-12s %5.1f s\n' "$test" "$seconds"
+            printf 'FAIL %-26s %5.1f s\n' "$test" "$seconds"
             grep -m 5 -E "ERROR|TEST FAIL|Assertion failed" "$log"
             failed=$((failed + 1))
         fi

@@ -160,6 +160,45 @@ module tracker_tb;
         end
     end
 
+    // Events inside the reservation unit that the model-check scenarios aim
+    // at, so that each test can show that it reached its case
+    longint probe_cycle = 0;
+    longint free_cycles [$];
+    longint pair_cycles [$];
+    longint own_new_cycles [$];
+    longint resend_drop_cycles [$];
+    typedef struct {
+        int     port;
+        longint cycle;
+        logic   accept;
+    } decision_t;
+    decision_t decisions [$];
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (dut.u_reservation.free_valid) begin
+                free_cycles.push_back(probe_cycle);
+            end
+            if (dut.u_reservation.even_valid && dut.u_reservation.odd_valid) begin
+                pair_cycles.push_back(probe_cycle);
+            end
+            if (dut.u_reservation.rule_own && !dut.u_reservation.has_waiter[dut.u_reservation.free_port]) begin
+                own_new_cycles.push_back(probe_cycle);
+            end
+            if ((dut.u_reservation.even_valid && dut.u_reservation.even_resend && dut.u_reservation.even_inactive)
+                    || (dut.u_reservation.odd_valid && dut.u_reservation.odd_resend && dut.u_reservation.odd_inactive)) begin
+                resend_drop_cycles.push_back(probe_cycle);
+            end
+            if (dut.u_reservation.even_valid && !dut.u_reservation.even_resend) begin
+                decisions.push_back('{int'(dut.u_reservation.even_port), probe_cycle, dut.u_reservation.even_accept});
+            end
+            if (dut.u_reservation.odd_valid && !dut.u_reservation.odd_resend) begin
+                decisions.push_back('{int'(dut.u_reservation.odd_port), probe_cycle, dut.u_reservation.odd_accept});
+            end
+        end
+        probe_cycle <= probe_cycle + 1;
+    end
+
     //------------------------------------------------------------------
     // Helpers
     //------------------------------------------------------------------
@@ -526,6 +565,29 @@ module tracker_tb;
             fail($sformatf("only %0d entries of port %0d at the mesh", done, port));
         end
     endtask
+
+    task automatic complete_entry(int entry);
+        completion_t completion;
+        if (!at_mesh.exists(entry) || scheduled(entry)) begin
+            fail($sformatf("entry %0d is not at the mesh", entry));
+            return;
+        end
+        completion.entry = entry;
+        completion.bogus = 1'b0;
+        completion.request = at_mesh[entry];
+        completion.due = cycle;
+        completion_wait.push_back(completion);
+    endtask
+
+    // Entry of the request of a port with a tag, or -1
+    function automatic int entry_of(int port, logic [9:0] tag);
+        entry_of = -1;
+        foreach (at_mesh[entry]) begin
+            if (at_mesh[entry].port == port && at_mesh[entry].tag == tag) begin
+                entry_of = entry;
+            end
+        end
+    endfunction
 
     function automatic logic scheduled(int entry);
         scheduled = 1'b0;
@@ -968,6 +1030,239 @@ module tracker_tb;
         check_quiet();
     endtask
 
+    // mc_allocator_half_empty: with only even entries free, the second
+    // allocator of the pair takes the highest free entry and the first the
+    // lowest, so neither depends on a parity
+    task automatic test_mc_allocator_half_empty();
+        int freed [$];
+        int entry_low;
+        int entry_high;
+        logic [9:0] tag_low;
+        logic [9:0] tag_high;
+        fill_tracker();
+
+        foreach (at_mesh[entry]) begin
+            if (at_mesh[entry].port == 0 && entry % 2 == 0 && freed.size() < 4) begin
+                freed.push_back(entry);
+            end
+        end
+        foreach (freed[i]) begin
+            complete_entry(freed[i]);
+            step(2);
+        end
+        step(20);
+        if (int'(tracker_free) != 4) begin
+            fail($sformatf("%0d entries free, expected 4 even ones", tracker_free));
+        end
+
+        // Ports 0 and 1 in the same cycle, both from the shared slack
+        tag_low = 10'(tag_next[0]);
+        tag_high = 10'(tag_next[1]);
+        send_one(0);
+        send_one(1);
+        step(30);
+        if (pair_cycles.size() == 0) begin
+            fail("ports 0 and 1 were never decided in one cycle");
+        end
+        entry_low = entry_of(0, tag_low);
+        entry_high = entry_of(1, tag_high);
+        freed.sort();
+        if (entry_low != freed[0]) begin
+            fail($sformatf("port 0 took entry %0d, the lowest free was %0d", entry_low, freed[0]));
+        end
+        if (entry_high != freed[3]) begin
+            fail($sformatf("port 1 took entry %0d, the highest free was %0d", entry_high, freed[3]));
+        end
+
+        // The odd allocator keeps taking even entries while no odd one is free
+        send_one(1);
+        step(10);
+        send_one(1);
+        step(30);
+        if (tracker_free != 0 || count_answers(1, KIND_RETRY, 0) != 0) begin
+            fail($sformatf("port 1 not served from even entries: %0d free", tracker_free));
+        end
+
+        release_completions();
+        wait_idle(5000);
+        check_quiet();
+    endtask
+
+    // mc_pair_shares_last_slack: ports 0 and 1 at their floors, one shared
+    // entry left, both ask in the same cycle: port 0 gets it, port 1 waits
+    task automatic test_mc_pair_shares_last_slack();
+        longint start;
+        hold_completions = 1'b1;
+        send_limit[0] = sent_new[0] + FLOOR;
+        send_limit[1] = sent_new[1] + FLOOR;
+        send_limit[2] = sent_new[2] + ENTRIES - 3 * FLOOR - 1;
+        send_limit[3] = sent_new[3] + FLOOR;
+        auto_send = '1;
+        wait_idle(5000);
+        if (int'(tracker_free) != 1) begin
+            fail($sformatf("%0d entries free after the fill, expected 1", tracker_free));
+        end
+
+        start = cycle;
+        pair_cycles.delete();
+        send_one(0);
+        send_one(1);
+        step(20);
+        if (pair_cycles.size() == 0) begin
+            fail("ports 0 and 1 were never decided in one cycle");
+        end
+        if (count_answers(0, KIND_ACCEPT, start) != 1) begin
+            fail("port 0 did not get the last shared entry");
+        end
+        if (count_answers(1, KIND_RETRY, start) != 1 || count_answers(1, KIND_ACCEPT, start) != 0) begin
+            fail("port 1 was not retried behind port 0");
+        end
+        if (tracker_free != 0 || retry_waiting != 1) begin
+            fail($sformatf("after the pair: %0d free, %0d waiting", tracker_free, retry_waiting));
+        end
+
+        // A port 2 entry above its floor goes to port 1
+        start = cycle;
+        complete_port(2, 1);
+        step(30);
+        if (count_answers(1, KIND_GRANT, start) != 1 || count_answers(1, KIND_ACCEPT, start) != 1) begin
+            fail("port 1 not granted and accepted after the port 2 free");
+        end
+
+        release_completions();
+        wait_idle(5000);
+        check_quiet();
+    endtask
+
+    // mc_grant_meets_answer: a port at its floor has a request retried in
+    // the cycle in which one of its entries frees; the free reserves the
+    // entry for that request, and the grant leaves after the retry
+    task automatic test_mc_grant_meets_answer();
+        fill_tracker();
+        own_new_cycles.delete();
+        for (int offset = 0; offset < 8; offset++) begin
+            complete_port(1, 1);
+            step(offset);
+            send_one(1);
+            step(40);
+            if (tracker_free != 0) begin
+                fail($sformatf("offset %0d: %0d entries free, port 1 should hold its floor again", offset, tracker_free));
+            end
+        end
+        if (own_new_cycles.size() == 0) begin
+            fail("no free met a retry of its own port in one cycle");
+        end
+        if (count_answers(1, KIND_GRANT, 0) != count_answers(1, KIND_RETRY, 0)) begin
+            fail($sformatf("port 1: %0d retries, %0d grants", count_answers(1, KIND_RETRY, 0),
+                           count_answers(1, KIND_GRANT, 0)));
+        end
+        release_completions();
+        wait_idle(5000);
+        check_quiet();
+    endtask
+
+    // mc_resend_at_link_down: the resend reaches the input register as its
+    // link goes down. It takes no entry and gets no answer, and its place
+    // comes back once, with the flushed reservation.
+    task automatic test_mc_resend_at_link_down();
+        int freed_before;
+        fill_tracker();
+        hold_resend[1] = 1'b1;
+        send_one(1);
+        step(10);
+        complete_port(0, 1);
+        step(20);
+        if (reservations != 1 || tracker_free != 1 || granted_held[1].size() != 1) begin
+            fail($sformatf("before the drop: %0d reserved, %0d free", reservations, tracker_free));
+        end
+
+        freed_before = freed_total[1];
+        resend_drop_cycles.delete();
+        send_queue[1].push_front(granted_held[1].pop_front());
+        hold_resend[1] = 1'b0;
+        step(1);
+        link_up[1] = 1'b0;
+        step(30);
+        if (resend_drop_cycles.size() != 1) begin
+            fail("the resend was not decided while its link was down");
+        end
+        if (freed_total[1] - freed_before != 1) begin
+            fail($sformatf("link drop released %0d places of port 1, expected 1", freed_total[1] - freed_before));
+        end
+        if (int'(tracker_free) != 1 || reservations != 0) begin
+            fail($sformatf("after the drop: %0d free, %0d reserved; the resend must take no entry",
+                           tracker_free, reservations));
+        end
+        link_up[1] = 1'b1;
+        step(10);
+
+        release_completions();
+        wait_idle(5000);
+        check_quiet();
+    endtask
+
+    // mc_free_meets_allocation: an entry freed by a completion is counted in
+    // the cycle of the free and allocatable only from the next one. Port 1's
+    // request is decided at several offsets from the free of a port 0 entry.
+    task automatic test_mc_free_meets_allocation();
+        int earlier = 0;
+        int coincident = 0;
+        int later = 0;
+        fill_tracker();
+        for (int offset = 0; offset < 8; offset++) begin
+            longint free_at;
+            longint decided_at;
+            logic accepted;
+            free_cycles.delete();
+            decisions.delete();
+            complete_port(0, 1);
+            step(offset);
+            send_one(1);
+            step(40);
+            if (free_cycles.size() != 1) begin
+                fail($sformatf("offset %0d: %0d frees", offset, free_cycles.size()));
+                continue;
+            end
+            decided_at = -1;
+            foreach (decisions[i]) begin
+                if (decisions[i].port == 1 && decided_at < 0) begin
+                    decided_at = decisions[i].cycle;
+                    accepted = decisions[i].accept;
+                end
+            end
+            free_at = free_cycles[0];
+            if (decided_at < 0) begin
+                fail($sformatf("offset %0d: port 1 request not decided", offset));
+                continue;
+            end
+            if (decided_at <= free_at && accepted) begin
+                fail($sformatf("offset %0d: accepted %0d cycles before the freed entry was allocatable",
+                               offset, free_at + 1 - decided_at));
+            end
+            if (decided_at > free_at && !accepted) begin
+                fail($sformatf("offset %0d: retried %0d cycles after a free into the shared slack",
+                               offset, decided_at - free_at));
+            end
+            if (decided_at < free_at) begin
+                earlier++;
+            end else if (decided_at == free_at) begin
+                coincident++;
+            end else begin
+                later++;
+            end
+            if (tracker_free != 0 || reservations != 0 || retry_waiting != 0) begin
+                fail($sformatf("offset %0d: %0d free, %0d reserved, %0d waiting", offset, tracker_free,
+                               reservations, retry_waiting));
+            end
+        end
+        if (earlier == 0 || coincident == 0 || later == 0) begin
+            fail($sformatf("decisions before, in and after the free cycle: %0d %0d %0d", earlier, coincident, later));
+        end
+        release_completions();
+        wait_idle(5000);
+        check_quiet();
+    endtask
+
     // Random traffic, ready, completion latency and link resets
     task automatic test_random();
         fwd_ready_percent = 60;
@@ -1027,6 +1322,11 @@ module tracker_tb;
             "link_flush": test_link_flush();
             "all_req": test_all_req();
             "random": test_random();
+            "mc_allocator_half_empty": test_mc_allocator_half_empty();
+            "mc_pair_shares_last_slack": test_mc_pair_shares_last_slack();
+            "mc_grant_meets_answer": test_mc_grant_meets_answer();
+            "mc_resend_at_link_down": test_mc_resend_at_link_down();
+            "mc_free_meets_allocation": test_mc_free_meets_allocation();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
