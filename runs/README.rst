@@ -1,0 +1,96 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS with 5% OCV and
+the specification's uncertainty, ideal clocks before the clock tree. Area
+is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 2026-12-23-port-place
+     - ccm_port
+     - detailed placement
+     - core_clk 0, tx_fclk -9.3
+     - tx_fclk -733.7 (110 endpoints)
+     - 0 failing
+     - not routed
+     - not routed
+     - 10,657 (62,306 cells, 49.6%)
+   * - 2026-12-23-top-synth
+     - ccm_top
+     - synthesis, floorplan, grid, scan
+     - not timed
+     -
+     -
+     -
+     -
+     - 65,860 with the partitions' outlines (100,072 cells)
+
+Records
+-------
+
+2026-12-23-port-place
+~~~~~~~~~~~~~~~~~~~~~
+
+The first placement of the full-size partition, on the RTL of 18:22 with
+the storage rows clock-gated. Synthesis gave 58,603 cells (9,167 um2), against
+26,000 planned. The first synthesis, before the queue rows were gated, had
+89,008 cells and 11,979 um2, and placement then missed core_clk by 43 ps,
+mostly from the transmit FIFO's full pointer into the flit choice
+(22 levels). Between the two runs the storage rows were clock-gated, which
+removed their hold multiplexers, and the transmit link changed too; the
+second run met core_clk.
+
+::
+
+   clock      check     wns_ps       tns_ps    failing
+   core_clk   setup        0.0          0.0          0
+   tx_fclk    setup       -9.3       -733.7        110
+   cells 62306
+   cell_area_um2 10656.6
+   core_area_um2 21492.0
+   utilization_pct 49.6
+
+The tx_fclk misses are the transmit data's zero-cycle window against the
+falling tx_fclk edge at the pin, before any clock tree exists; they are for
+the tree and the launch-flop placement to close. Utilization is 49.6%
+against the 56% target because the outline was sized from the earlier,
+larger netlist; the next floorplan is sized from this one. Not run: clock
+tree, routing, extraction and the sign-off checks that need them.
+Sign-off's early checks pass on this database (lock, taps, constrained,
+exceptions, sdc).
+
+2026-12-23-top-synth
+~~~~~~~~~~~~~~~~~~~~
+
+Top synthesis with the partition as a black box from its abstract gave
+100,072 cells, against 18,000 planned and a sign-off bar of 54,000. The
+tracker alone maps to about 44,000 cells (512 entries of state, port and
+orphan flags with their per-entry updates, 64 write places and the
+forwarding headers), and the data buffer and mesh interface to about 33,000
+between them, almost all of it 256- and 512-bit data paths. The early check
+found 120 drain-header registers fed by header bits that the partition
+ties off; the top now clears those fields itself. Placement of the top was
+started and has no result yet.
+
+2026-12-23-bench and 2026-12-23-mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ccm_top.toml --only design,bench,mutants -j 4``: the
+nine bench runs pass in 61 s of processor time (the workload prints
+``FIGURE mesh_flits_per_kcycle 1000``), and mutants took 1,244 s. The all
+draw caught 21 of 30 (bar 26) and the control draw 18 of 20 (bar 14).
+Survivors include a REQ place count under-reported when several places
+free in one cycle, header bits that the bench never sets, and the reset
+value of a transmit synchronizer; each needs a sharper bench check, and the
+item is pending.

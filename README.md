@@ -21,7 +21,7 @@ Figures name the run that made them (runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Mesh drain, workload | at least 950 flits per 1000 cycles | 1000 | bench `+test=workload`, run 2026-12-23-bench |
+| Mesh drain, workload | at least 950 flits per 1000 cycles | 1000 | 2026-12-23-bench (`+test=workload`) |
 | ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 58,603 | 2026-12-23-port-place |
 | ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | about 100,000 | 2026-12-23-top-synth |
 | core_clk setup at placement, ccm_port, SS | WNS no worse than -44 ps | met (0 ps failing) | 2026-12-23-port-place |
