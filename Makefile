@@ -44,12 +44,14 @@ define openroad_stage
 	@tail -1 $(BUILD)/$(1)/times.log
 endef
 
-# ORFS synthesis of one level: $(1) level, $(2) extra variables
+# ORFS synthesis of one level. Its steps share files in the results
+# folder, so its make runs one job at a time under a parallel make.
+# Arguments: $(1) level, $(2) extra variables
 define orfs_synth
 	rm -rf $(BUILD)/$(1)/orfs
 	@mkdir -p $(BUILD)/$(1)/reports
 	/usr/bin/time -f "$(1) synth: %e s wall, %M KB peak" -a -o $(BUILD)/$(1)/times.log \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs NUM_CORES=$(NUM_CORES) \
 	    "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(2) synth > $(BUILD)/$(1)/synth.log 2>&1
 	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/1_synth.v
