@@ -150,7 +150,8 @@
       "+test=crc_error +seed=6",
       "+test=resets_alone +seed=7",
       "+test=resets_min +seed=8",
-      "+test=link +seed=9"
+      "+test=link +seed=9",
+      "+test=mesh_requests +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

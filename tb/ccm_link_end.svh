@@ -48,6 +48,8 @@ class ccm_link_end;
     int grant_delay_max_ns;
     bit corrupt_next;
     bit [2:0] corrupt_type;
+    bit hide_lock;
+    real hide_lock_ns;
 
     // Reset windows, set by the bench around its own actions
     bit trace;
@@ -134,6 +136,8 @@ class ccm_link_end;
         grant_delay_max_ns = 200;
         corrupt_next = 1'b0;
         corrupt_type = FLIT_NULL;
+        hide_lock = 1'b0;
+        hide_lock_ns = 0.0;
         trace = 1'b0;
         down_expected = 1'b0;
         tx_disturbed = 1'b1;
@@ -201,6 +205,11 @@ class ccm_link_end;
             CLS_RSP: return RSP_CREDITS;
             default: return DAT_GRANTS - (dat0_seen ? 1 : 0);
         endcase
+    endfunction
+
+    function bit credits_full();
+        return credits[CLS_REQ] == REQ_CREDITS && credits[CLS_SNP] == SNP_CREDITS &&
+               credits[CLS_RSP] == RSP_CREDITS && credits[CLS_DAT] == DAT_GRANTS;
     endfunction
 
     function bit idle();
@@ -290,6 +299,7 @@ class ccm_link_end;
     endfunction
 
     function int free_tag();
+        next_tag = int'(rand32() % 1024);
         for (int step = 0; step < 1024; step++) begin
             int tag;
             tag = (next_tag + step) % 1024;
@@ -303,7 +313,7 @@ class ccm_link_end;
 
     function bit [45:0] new_addr(int cls);
         bit [45:0] addr;
-        addr = {1'b0, 13'(rand32()), 2'(port), 2'(cls), 28'(seq[cls])};
+        addr = spread_addr({1'b0, 13'(rand32()), 2'(port), 2'(cls), 28'(seq[cls])});
         seq[cls]++;
         return addr;
     endfunction
@@ -376,7 +386,7 @@ class ccm_link_end;
             end
         end
         value[18:16] = flit_type;
-        value[19] = (state == LINK_STOPPED) ? 1'b0 : rx_locked;
+        value[19] = (state == LINK_STOPPED || hide_lock) ? 1'b0 : rx_locked;
         value[20] = (state == LINK_ARMED || state == LINK_ACTIVE);
         if (state == LINK_ARMED) begin
             armed_sent = 1'b1;
@@ -585,10 +595,15 @@ class ccm_link_end;
                      value[50:38], value[63:51], value[159:64]);
         end
 
+        // A block that has not seen its partner locked must not arm
+        if (hide_lock && new_active && $realtime - hide_lock_ns > 64.0) begin
+            fail($sformatf("port %0d: block sends active 1 although the remote shows locked 0", port));
+        end
+
         // Link state
         case (state)
             LINK_DOWN: begin
-                if (rx_locked && new_locked) begin
+                if (rx_locked && new_locked && !hide_lock) begin
                     state = LINK_ARMED;
                     arms++;
                     armed_sent = 1'b0;

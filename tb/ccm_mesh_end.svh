@@ -132,7 +132,7 @@ class ccm_mesh_end;
         pending_t item;
         int cls;
         cls = chance(complete_dat_percent) ? CLS_DAT : CLS_RSP;
-        item.hdr = make_hdr({1'b1, 45'(rand32())}, 10'(rand32()), 6'(rand32()), 2'(rand32()),
+        item.hdr = make_hdr(rand46(), 10'(rand32()), 6'(rand32()), 2'(rand32()),
                             9'(held.entry), 22'(rand32()), 1'b1);
         item.data = (cls == CLS_DAT) ? rand512() : '0;
         item.due = longint'(core_cycle) + delay;
@@ -175,11 +175,12 @@ class ccm_mesh_end;
         bit [9:0] tag;
         port = index / 4;
         cls = index % 4;
-        addr = {1'b1, 13'(rand32()), 2'(port), 2'(cls), 28'(plain_seq[index])};
+        addr = spread_addr({1'b1, 13'(rand32()), 2'(port), 2'(cls), 28'(plain_seq[index])});
         plain_seq[index]++;
         if (cls == CLS_REQ) begin
             tag = 10'(request_tag[port]);
-            request_tag[port] = (request_tag[port] + 1) % 1024;
+            // An odd stride visits every tag before one comes back
+            request_tag[port] = (request_tag[port] + 397) % 1024;
             item.hdr = make_hdr(addr, tag, 6'(rand32()), 2'b00, 9'd0, 22'd0, 1'b0);
         end else begin
             item.hdr = make_hdr(addr, 10'(rand32()), 6'(rand32()), 2'b00, 9'd0, 22'(rand32()), 1'b0);

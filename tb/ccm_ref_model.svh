@@ -22,6 +22,7 @@ class ccm_ref_model;
         int       state;
         bit       forwarded;
         int       entry;
+        bit       completed;
     } request_t;
 
     ccm_scoreboard board;
@@ -93,6 +94,7 @@ class ccm_ref_model;
             request.state = REQ_SENT;
             request.forwarded = 1'b0;
             request.entry = -1;
+            request.completed = 1'b0;
             if (requests.exists(hdr_addr(hdr))) begin
                 fail($sformatf("bench: address %h reused", hdr_addr(hdr)));
             end
@@ -164,6 +166,9 @@ class ccm_ref_model;
                 retried_out[port]--;
             end
             requests[addr].state = REQ_ACCEPTED;
+            if (requests[addr].completed) begin
+                requests.delete(addr);
+            end
         end else begin
             retried_out[port]++;
             requests[addr].state = REQ_RETRIED;
@@ -285,7 +290,14 @@ class ccm_ref_model;
             end else begin
                 completions_dropped++;
             end
-            requests.delete(addr);
+
+            // The mesh can complete a request before its accept has crossed
+            // the link, so the request is kept until the remote sees it
+            if (requests[addr].state == REQ_SENT || requests[addr].state == REQ_RESENT) begin
+                requests[addr].completed = 1'b1;
+            end else begin
+                requests.delete(addr);
+            end
         end else begin
             board.push(stream, hdr, (cls == CLS_DAT) ? data : '0, unsettled[port], 1'b0, $realtime);
         end

@@ -371,16 +371,23 @@ module ccm_tb;
         #(300.0);
         for (int port = 0; port < PORTS; port++) begin
             if (link_end[port].state == LINK_ACTIVE) begin
-                if (link_end[port].credits[CLS_REQ] != REQ_CREDITS ||
-                    link_end[port].credits[CLS_SNP] != SNP_CREDITS ||
-                    link_end[port].credits[CLS_RSP] != RSP_CREDITS ||
-                    link_end[port].credits[CLS_DAT] != DAT_GRANTS) begin
-                    fail($sformatf("port %0d: credits at rest REQ %0d SNP %0d RSP %0d DAT %0d, expected %0d %0d %0d %0d",
-                                   port, link_end[port].credits[CLS_REQ], link_end[port].credits[CLS_SNP],
-                                   link_end[port].credits[CLS_RSP], link_end[port].credits[CLS_DAT],
-                                   REQ_CREDITS, SNP_CREDITS, RSP_CREDITS, DAT_GRANTS));
-                end
+                check_rest_credits(port, "after drain");
             end
+        end
+    endtask
+
+    // An idle remote must get back every place of every class
+    task automatic check_rest_credits(int port, string what);
+        real start;
+        start = $realtime;
+        while (!link_end[port].credits_full() && $realtime - start < 500.0) begin
+            #(10.0);
+        end
+        if (!link_end[port].credits_full()) begin
+            fail($sformatf("%s: port %0d credits at rest REQ %0d SNP %0d RSP %0d DAT %0d, expected %0d %0d %0d %0d",
+                           what, port, link_end[port].credits[CLS_REQ], link_end[port].credits[CLS_SNP],
+                           link_end[port].credits[CLS_RSP], link_end[port].credits[CLS_DAT],
+                           REQ_CREDITS, SNP_CREDITS, RSP_CREDITS, DAT_GRANTS));
         end
     endtask
 
@@ -634,10 +641,15 @@ module ccm_tb;
         wait_answered(1, 4000.0, "port 1 floor");
         requests_from(2, TRACKER_FLOOR + 2, 25.0);
         wait_answered(2, 4000.0, "port 2 floor");
+
+        // A link reset flushes port 2's two retried requesters in one go,
+        // and both places must come back as credits
+        reset_pulse(1'b0, 4'b0100, 4'b0000, 1'b0, 25.0, 0.0, 0.0, -1);
+        check_rest_credits(2, "port 2 after a link reset with two retried requesters");
         requests_from(3, TRACKER_FLOOR, 25.0);
         wait_answered(3, 4000.0, "port 3 floor");
         reg_expect(TOP_NODE, REG_TRACKER_FREE, 32'h3FF, 0, "TRACKER_FREE, tracker full");
-        reg_expect(TOP_NODE, REG_RETRY_WAITING, 32'h3F3F, REQ_CREDITS + 1 + 2,
+        reg_expect(TOP_NODE, REG_RETRY_WAITING, 32'h3F3F, REQ_CREDITS + 1,
                    "RETRY_WAITING, tracker full");
         reg_check_all();
 
@@ -665,6 +677,26 @@ module ccm_tb;
                 fail($sformatf("port %0d: %0d retried requests never granted", port,
                                link_end[port].retried_unsent));
             end
+        end
+
+        // Retried requesters in counts of 2, 3, 6 and 7, flushed by one
+        // link reset of every port, so that each port frees several places
+        // in one cycle
+        for (int port = 0; port < PORTS; port++) begin
+            int target;
+            target = (port < 2) ? port + 2 : port + 4;
+            for (int attempt = 0; attempt < 3 * REQ_CREDITS && link_end[port].retried_unsent < target; attempt++) begin
+                requests_from(port, 1, 0.0);
+                wait_answered(port, 2000.0, "retried requesters before a link reset");
+            end
+            if (link_end[port].retried_unsent != target) begin
+                fail($sformatf("port %0d: %0d retried requesters, expected %0d before the link reset",
+                               port, link_end[port].retried_unsent, target));
+            end
+        end
+        reset_pulse(1'b0, 4'hF, 4'b0000, 1'b0, 25.0, 0.0, 0.0, -1);
+        for (int port = 0; port < PORTS; port++) begin
+            check_rest_credits(port, "after a link reset that flushed retried requesters");
         end
         drain(10000.0);
         check_rest_registers(1'b0);
@@ -874,6 +906,7 @@ module ccm_tb;
     // Offset clocks at line rate, late bring-up, partner restart
     task automatic run_link();
         longint activations;
+        longint activations_all [PORTS];
         clock_ppm[CLOCK_TX + 0] = 500.0;
         clock_ppm[CLOCK_TX + 1] = -500.0;
         clock_ppm[CLOCK_TX + 2] = 300.0;
@@ -899,10 +932,61 @@ module ccm_tb;
         wait_relinked(2, activations, 4000.0, "partner restart");
         link_end[2].gen_enable = 1'b1;
 
+        // A partner that is not locked keeps the block in DOWN, even with
+        // the block's own receiver locked
+        for (int port = 0; port < PORTS; port++) begin
+            activations_all[port] = link_end[port].activations;
+            note_port_reset(port, 1'b0);
+            link_end[port].hide_lock = 1'b1;
+            link_end[port].hide_lock_ns = $realtime;
+            link_end[port].own_link_reset();
+        end
+        #(1000.0);
+        for (int port = 0; port < PORTS; port++) begin
+            reg_expect(port, REG_LINK_STATUS, 32'h1F, 32'h04, $sformatf("port %0d LINK_STATUS, partner not locked", port));
+        end
+        reg_check_all();
+        for (int port = 0; port < PORTS; port++) begin
+            link_end[port].hide_lock = 1'b0;
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            wait_relinked(port, activations_all[port], 4000.0, "partner locked again");
+            link_end[port].gen_enable = 1'b1;
+        end
+
         // Frequencies move by some hundred ppm while running
         clock_ppm[CLOCK_RX + 3] = 400.0;
         clock_ppm[CLOCK_TX + 0] = -500.0;
         #(3000.0);
+        drain(8000.0);
+        check_rest_registers(1'b0);
+    endtask
+
+    // Mesh requests that fill every transmit request store, a link reset
+    // with the stores full, and the stores filled again afterwards
+    task automatic run_mesh_requests();
+        bring_up();
+        remote_traffic(1, 1, 1, 1);
+        for (int port = 0; port < PORTS; port++) begin
+            link_end[port].answer_delay_ns = 300;
+        end
+        for (int round = 0; round < 3; round++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                for (int count = 0; count < TX_REQ_STORE + 4; count++) begin
+                    mesh.make_plain(4 * port + CLS_REQ);
+                end
+            end
+            #(700.0);
+            if (round == 0) begin
+                reset_pulse(1'b0, 4'hF, 4'b0000, 1'b0, 25.0, 0.0, 0.0, -1);
+            end
+            if (round == 1) begin
+                reset_pulse(1'b0, 4'b0000, 4'hF, 1'b0, 25.0, 0.0, 0.0, -1);
+            end
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            link_end[port].answer_delay_ns = 0;
+        end
         drain(8000.0);
         check_rest_registers(1'b0);
     endtask
@@ -953,6 +1037,7 @@ module ccm_tb;
             "resets_alone": run_resets_alone();
             "resets_min": run_resets_min();
             "link": run_link();
+            "mesh_requests": run_mesh_requests();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -112,6 +112,23 @@ package ccm_tb_pkg;
         return value;
     endfunction
 
+    // Line address of a message from a unique identity. The mix is a
+    // bijection on 46 bits, so addresses stay distinct while every bit
+    // of the field toggles.
+    function automatic bit [45:0] spread_addr(bit [45:0] identity);
+        bit [63:0] value;
+        value = 64'(identity);
+        value = (value * 64'h0000_2545_F491_4F6D) & 64'h0000_3FFF_FFFF_FFFF;
+        value = value ^ (value >> 23);
+        value = (value * 64'h0000_1B87_3593_CC9B) & 64'h0000_3FFF_FFFF_FFFF;
+        value = value ^ (value >> 19);
+        return value[45:0];
+    endfunction
+
+    function automatic bit [45:0] rand46();
+        return {rand32(), 14'(rand32())};
+    endfunction
+
     // Failures
     function automatic void fail(string message);
         errors++;
