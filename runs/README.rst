@@ -92,5 +92,11 @@ nine bench runs pass in 61 s of processor time (the workload prints
 draw caught 21 of 30 (bar 26) and the control draw 18 of 20 (bar 14).
 Survivors include a REQ place count under-reported when several places
 free in one cycle, header bits that the bench never sets, and the reset
-value of a transmit synchronizer; each needs a sharper bench check, and the
-item is pending.
+value of a transmit synchronizer. The bench then got full-width addresses,
+a credit check at rest, a partner that withholds its lock and a run that
+fills every transmit request store. The second run
+(``--out build/signoff/bench2-mutants``) caught 23 of 30 in the all draw and
+17 of 20 in the control draw. Three survivors are argued equivalent at the
+ports, not proved; the others need fourfold contention on one bank half and
+a timed check that the request store's free entry raises mesh_in_ready. The
+item stays pending.

@@ -28,7 +28,7 @@ Figures name the run that made them (runs/README.rst).
 | tx_fclk window at placement, ccm_port | within 120 ps of the falling edge | -9.3 ps (before the clock tree) | 2026-12-23-port-place |
 | Utilization, ccm_port | 56% | 49.6% | 2026-12-23-port-place |
 | Utilization, ccm_top | 52% | not placed yet | |
-| Mutants, all draw / control draw | 85% / 70% | 70% / 90% | 2026-12-23-mutants |
+| Mutants, all draw / control draw | 85% / 70% | 77% / 85% | 2026-12-23-mutants |
 | Protocol model check | no error, each under 5 minutes | pass, 3 models in 3m20 | `make model` |
 | Insertion, skew, lane spread, IR drop, SLVT share | see the specification | not measured (no clock tree or routing yet) | |
 
@@ -36,8 +36,8 @@ Figures name the run that made them (runs/README.rst).
 
 - RTL: every unit of the specification at full size, one module per file,
   with SRAMs, clock gates and synchronizers behind wrappers.
-- Testbench: nine self-checking runs against a reference model, all
-  passing in about 18 s.
+- Testbench: ten self-checking runs against a reference model, all
+  passing in about 24 s.
 - Physical design: ccm_port through placement with scan stitched per clock
   domain; ccm_top through floorplan, power grid and scan.
 - Both levels are far above the plan's cell estimates. The DAT header
