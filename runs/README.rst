@@ -26,6 +26,15 @@ is standard-cell area without fill.
      - not routed
      - not routed
      - 10,657 (62,306 cells, 49.6%)
+   * - 2026-12-23-ci-flow
+     - ccm_port
+     - detailed placement
+     - core_clk 0, tx_fclk -18.8
+     - tx_fclk -773.4 (119 endpoints)
+     - 0 failing
+     - not routed
+     - not routed
+     - 9,965 (58,861 cells, 49.7%)
    * - 2026-12-23-top-synth
      - ccm_top
      - synthesis, floorplan, grid, scan
@@ -38,6 +47,19 @@ is standard-cell area without fill.
 
 Records
 -------
+
+2026-12-23-ci-flow
+~~~~~~~~~~~~~~~~~~
+
+The CI flow in a fresh clone, ``make -j 3`` of the partition's flow through
+placement, both levels' early checks and the floorplan check, took 21.6
+minutes. The partition synthesized to 55,453 cells and placed at 58,861
+cells and 9,965 um2 with core_clk met; tx_fclk misses by 18.8 ps before any
+clock tree. The top synthesized to 98,376 cells in 252 s. The floorplan check
+passed (1,969 items) and failed, as it should, on its bad settings file
+(routing to M6, utilization setting 65%). The early check of the top failed
+only on output loads that no port entry stated; the configuration now
+states 10 fF on every pin.
 
 2026-12-23-port-place
 ~~~~~~~~~~~~~~~~~~~~~

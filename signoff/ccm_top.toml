@@ -43,6 +43,8 @@ modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
+# Every other pin: the same driver, and 10 fF as on the interfaces
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -22,11 +22,11 @@ Figures name the run that made them (runs/README.rst).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Mesh drain, workload | at least 950 flits per 1000 cycles | 1000 | 2026-12-23-bench (`+test=workload`) |
-| ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 58,603 | 2026-12-23-port-place |
-| ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | about 100,000 | 2026-12-23-top-synth |
-| core_clk setup at placement, ccm_port, SS | WNS no worse than -44 ps | met (0 ps failing) | 2026-12-23-port-place |
-| tx_fclk window at placement, ccm_port | within 120 ps of the falling edge | -9.3 ps (before the clock tree) | 2026-12-23-port-place |
-| Utilization, ccm_port | 56% | 49.6% | 2026-12-23-port-place |
+| ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,453 | 2026-12-23-ci-flow |
+| ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | 98,376 | 2026-12-23-ci-flow |
+| core_clk setup at placement, ccm_port, SS | WNS no worse than -44 ps | met (0 endpoints failing) | 2026-12-23-ci-flow |
+| tx_fclk window at placement, ccm_port | within 120 ps of the falling edge | -18.8 ps, 119 endpoints (before the clock tree) | 2026-12-23-ci-flow |
+| Utilization, ccm_port | 56% | 49.7% | 2026-12-23-ci-flow |
 | Utilization, ccm_top | 52% | not placed yet | |
 | Mutants, all draw / control draw | 85% / 70% | 77% / 85% | 2026-12-23-mutants |
 | Protocol model check | no error, each under 5 minutes | pass, 3 models in 3m20 | `make model` |
