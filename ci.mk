@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: ci ci-function ci-port-flow ci-early-port ci-early-top model bench
 
 ci: ci-function ci-port-flow ci-early-port ci-early-top check-floorplan check-floorplan-cases
-	@echo "CI: every check passed"
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/ccm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function

@@ -21,54 +21,72 @@ options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.instance_property_name = "name"
 
-view = pya.LayoutView()
-index = view.load_layout(layout, options, True)
-cellview = view.cellview(index)
-design = cellview.layout()
-top = cellview.cell
+design = pya.Layout()
+design.read(layout, options)
+top = design.top_cell()
 
 # Units by the first part of the instance name
 units = [
     ("u_rx_lanes", 0x4a7fd0), ("u_rx_link", 0x8a5cc8), ("u_ingress", 0x4caf50),
     ("u_tx_link", 0xf09a30), ("u_tx_lanes", 0xd04a4a), ("u_ring_node", 0x30b0b0),
     ("u_tracker", 0x8a5cc8), ("u_data_buffer", 0x4caf50), ("u_mesh_if", 0xf09a30),
+    ("other", 0xb0b0b0), ("macro", 0x505050), ("pins", 0x1f1f1f),
 ]
-other = 0xb0b0b0
-layers = {}
-for name, colour in units + [("other", other), ("macro", 0x505050)]:
-    layers[name] = design.layer(pya.LayerInfo(name))
+picture = pya.Layout()
+picture.dbu = design.dbu
+sheet = picture.create_cell("placed")
+layers = {name: picture.layer(pya.LayerInfo(index + 1, 0, name)) for index, (name, _) in enumerate(units)}
 
-for instance in top.each_inst():
-    box = instance.bbox()
-    cell = design.cell(instance.cell_index)
-    if cell.name.startswith("VIA"):
+# Cell sizes from the LEFs, places from the DEF's components
+sizes = {}
+for path in lefs:
+    master = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+scale = 1.0 / design.dbu
+with open(layout) as def_file:
+    text = def_file.read()
+units_per_um = float(text.split("UNITS DISTANCE MICRONS")[1].split()[0])
+components = text.split("\nCOMPONENTS")[1].split("END COMPONENTS")[0]
+for record in components.split(";"):
+    words = record.split()
+    if len(words) < 2 or words[0] != "-" or "(" not in words:
         continue
-    if cell.bbox().width() > 20000 or cell.bbox().height() > 20000:
-        top.shapes(layers["macro"]).insert(box)
-        continue
-    name = instance.property("name") or ""
-    key = next((unit for unit, _ in units if name.startswith(unit)), "other")
-    top.shapes(layers[key]).insert(box)
+    name, master = words[1], words[2]
+    at = words.index("(")
+    x, y = float(words[at + 1]) / units_per_um, float(words[at + 2]) / units_per_um
+    width, height = sizes.get(master, (0.0, 0.0))
+    if words[at + 4] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    if master.startswith(("fakeram", "ccm_port")):
+        key = "macro"
+    else:
+        key = next((unit for unit, _ in units if name.startswith(unit)), "other")
+    sheet.shapes(layers[key]).insert(pya.Box(x * scale, y * scale, (x + width) * scale, (y + height) * scale))
 
-view.add_missing_layers()
+for info in design.layer_infos():
+    if info.name.endswith(".PIN"):
+        sheet.shapes(layers["pins"]).insert(pya.Region(top.begin_shapes_rec(design.layer(info))))
+
+view = pya.LayoutView()
+view.show_layout(picture, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 view.zoom_fit()
-
-colours = dict(units + [("other", other), ("macro", 0x505050), ("M5.PIN", 0x1f1f1f), ("M7.PIN", 0x1f1f1f),
-                         ("M4.PIN", 0x1f1f1f), ("M3.PIN", 0x1f1f1f)])
+colours = dict(units)
 entry = view.begin_layers()
 while not entry.at_end():
     properties = entry.current().dup()
-    name = properties.source_name or ""
-    properties.visible = name in colours
-    if properties.visible:
-        properties.fill_color = colours[name]
-        properties.frame_color = colours[name]
-        properties.dither_pattern = 0
+    colour = colours.get(properties.source_name, 0)
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
     view.set_layer_properties(entry, properties)
     entry.next()
 
