@@ -44,9 +44,49 @@ is standard-cell area without fill.
      -
      -
      - 65,860 with the partitions' outlines (100,072 cells)
+   * - 2026-12-23-port-first-placement
+     - ccm_port
+     - detailed placement
+     - core_clk -43.0, tx_fclk -47.4
+     - core_clk -25,721 (2,639 endpoints)
+     - not judged (ideal clocks)
+     - 0.10 placement density
+     - not routed
+     - 13,521 (89,008 cells synthesized)
+   * - 2026-12-23-port-lane-fifo-depth
+     - ccm_port
+     - synthesis at depths 4, 5 and 6
+     - not timed
+     -
+     -
+     -
+     -
+     - 8,563, 8,731 and 8,965
+   * - 2026-12-23-port-placement
+     - ccm_port
+     - detailed placement and abstract
+     - core_clk +13.6, tx_fclk -18.8
+     - tx_fclk -773 (119 endpoints)
+     - not judged (ideal clocks)
+     - 0.10 placement density, 0.56 routing estimate
+     - not routed
+     - 9,965 (58,861 cells, 49.7%)
+   * - 2026-12-23-top-placement
+     - ccm_top
+     - global placement and setup repair; legalization failed
+     - -306.7 (tracker)
+     - -248,766 (3,768 endpoints)
+     - not judged (ideal clocks)
+     - not recorded
+     - not routed
+     - 20,272 after global placement (die 583.4 x 249.8 um)
 
 Records
 -------
+
+The records of the runs named 2026-12-23-port-first-placement,
+2026-12-23-port-lane-fifo-depth, 2026-12-23-port-placement and
+2026-12-23-top-placement are in files of those names.
 
 2026-12-23-ci-flow
 ~~~~~~~~~~~~~~~~~~
