@@ -1,7 +1,7 @@
 # Torusknot-CCM implementation flow
 #
-#   make port-synth port-floorplan port-pdn port-scan port-place port-cts port-route port-final port-abstract
-#   make top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final
+#   make port-synth port-floorplan port-pdn port-scan port-place port-cts port-grt port-route port-final port-abstract
+#   make top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-final
 #   make check-floorplan
 #   make signoff
 #
@@ -62,8 +62,8 @@ define orfs_synth
 endef
 
 .PHONY: FORCE all port top check-floorplan check-floorplan-cases clean-port clean-top \
-        port-synth port-floorplan port-pdn port-scan port-place port-cts port-route port-final port-abstract \
-        top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final
+        port-synth port-floorplan port-pdn port-scan port-place port-cts port-grt port-route port-final port-abstract \
+        top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-final
 
 all: port top
 port: port-final port-abstract
@@ -120,10 +120,16 @@ $(P)/4_cts.odb: $(P)/cts.hash $(P)/3_place.odb
 	$(call openroad_stage,ccm_port,cts.tcl,4_cts)
 	$(call corner_timing,ccm_port,4_cts)
 
-$(P)/route.hash: $(P)/cts.hash FORCE
-	$(call update_hash,$@,$(P)/cts.hash $(STAGE_SCRIPTS) flow/ccm_port/settings.tcl flow/scripts/route.tcl)
-$(P)/5_route.odb: $(P)/route.hash $(P)/4_cts.odb
-	$(call openroad_stage,ccm_port,route.tcl,5_route)
+$(P)/grt.hash: $(P)/cts.hash FORCE
+	$(call update_hash,$@,$(P)/cts.hash $(STAGE_SCRIPTS) flow/ccm_port/settings.tcl flow/scripts/grt.tcl \
+	    flow/scripts/report_timing.tcl constraints/ccm_port.func.sdc)
+$(P)/5_1_grt.odb: $(P)/grt.hash $(P)/4_cts.odb
+	$(call openroad_stage,ccm_port,grt.tcl,5_1_grt)
+
+$(P)/route.hash: $(P)/grt.hash FORCE
+	$(call update_hash,$@,$(P)/grt.hash $(STAGE_SCRIPTS) flow/ccm_port/settings.tcl flow/scripts/detail_route.tcl)
+$(P)/5_route.odb: $(P)/route.hash $(P)/5_1_grt.odb
+	$(call openroad_stage,ccm_port,detail_route.tcl,5_2_route)
 	$(call corner_timing,ccm_port,5_route)
 
 $(P)/final.hash: $(P)/route.hash FORCE
@@ -183,6 +189,7 @@ port-pdn: $(P)/2_2_pdn.odb
 port-scan: $(P)/2_3_scan.odb
 port-place: $(P)/3_place.odb
 port-cts: $(P)/4_cts.odb
+port-grt: $(P)/5_1_grt.odb
 port-route: $(P)/5_route.odb
 port-final: $(P)/6_final.odb $(P)/6_final.gds
 port-abstract: $(P)/ccm_port.lef
@@ -232,10 +239,16 @@ $(T)/4_cts.odb: $(T)/cts.hash $(T)/3_place.odb
 	$(call openroad_stage,ccm_top,cts.tcl,4_cts)
 	$(call corner_timing,ccm_top,4_cts)
 
-$(T)/route.hash: $(T)/cts.hash FORCE
-	$(call update_hash,$@,$(T)/cts.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/route.tcl)
-$(T)/5_route.odb: $(T)/route.hash $(T)/4_cts.odb
-	$(call openroad_stage,ccm_top,route.tcl,5_route)
+$(T)/grt.hash: $(T)/cts.hash FORCE
+	$(call update_hash,$@,$(T)/cts.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/grt.tcl \
+	    flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
+$(T)/5_1_grt.odb: $(T)/grt.hash $(T)/4_cts.odb
+	$(call openroad_stage,ccm_top,grt.tcl,5_1_grt)
+
+$(T)/route.hash: $(T)/grt.hash FORCE
+	$(call update_hash,$@,$(T)/grt.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/detail_route.tcl)
+$(T)/5_route.odb: $(T)/route.hash $(T)/5_1_grt.odb
+	$(call openroad_stage,ccm_top,detail_route.tcl,5_2_route)
 	$(call corner_timing,ccm_top,5_route)
 
 $(T)/final.hash: $(T)/route.hash FORCE
@@ -254,6 +267,7 @@ top-pdn: $(T)/2_2_pdn.odb
 top-scan: $(T)/2_3_scan.odb
 top-place: $(T)/3_place.odb
 top-cts: $(T)/4_cts.odb
+top-grt: $(T)/5_1_grt.odb
 top-route: $(T)/5_route.odb
 top-final: $(T)/6_final.odb $(T)/6_final.gds
 

@@ -1,4 +1,4 @@
-# Global route, repair on its parasitics, antennas and detailed route
+# Global route and repair on its parasitics; writes 5_1_grt.odb
 source flow/scripts/setup.tcl
 source flow/$level/settings.tcl
 source flow/scripts/report_timing.tcl
@@ -39,19 +39,4 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_timing grt
 write_db $build/5_1_grt.odb
-
-# Antennas
-check_antennas -report_file $build/reports/antennas_grt.txt
-if {$antenna_diode ne ""} {
-    repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
-} else {
-    repair_antennas -jumper_only -iterations 5 -ratio_margin $antenna_ratio_margin
-}
-
-# Detailed route
-detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/maze.log \
-    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $build/reports/antennas_route.txt
-
-write_db $build/5_route.odb
-stage_done route
+stage_done grt
