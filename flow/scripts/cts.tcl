@@ -138,5 +138,6 @@ foreach scene [dict keys $corners] {
     report_clock_latency -scenes $scene
 }
 
+connect_supplies
 write_db $build/4_cts.odb
 stage_done cts

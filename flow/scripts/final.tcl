@@ -4,11 +4,17 @@ source flow/scripts/report_timing.tcl
 read_db $build/5_route.odb
 load_rc
 
-# Fill every free site, taps kept. Decap cells placed after routing can
-# break spacing to the wires, so plain fillers only.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every free site, taps kept, with fillers of each Vt so that the
+# implants match. Decap cells placed after routing can break spacing to the
+# wires, so plain fillers only.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
-global_connect
+
+connect_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -38,5 +38,6 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage_timing grt
+connect_supplies
 write_db $build/5_1_grt.odb
 stage_done grt

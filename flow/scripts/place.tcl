@@ -36,5 +36,6 @@ estimate_parasitics -placement
 source flow/scripts/report_timing.tcl
 report_stage_timing place
 
+connect_supplies
 write_db $build/3_place.odb
 write_def $build/3_place.def

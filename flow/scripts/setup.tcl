@@ -72,6 +72,22 @@ proc load_rc {} {
     set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
 }
 
+# Supply pins of every cell on their nets. Port buffers and the forwarded
+# clock's cells are dont_touch, which global_connect skips.
+proc connect_supplies {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    global_connect
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+}
+
 proc stage_done {name} {
     global build
     puts "STAGE $name done, peak memory [expr {[exec ps -o rss= -p [pid]] / 1024}] MB"
