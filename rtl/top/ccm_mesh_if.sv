@@ -1,10 +1,10 @@
-// Mesh interface. Mesh out loads one flit a cycle into the output register,
-// choosing the class round robin among those with a flit and a ready seen last
-// cycle, and the port round robin within SNP and RSP. Mesh in registers every
-// message, sends RSP and DAT completions through the tracker lookup, and stages
-// them per port and class: one REQ, one SNP, two RSP and one DAT line. Each
-// mesh_in_ready bit is registered and stays high only while its staging can
-// take every accepted message plus one.
+// Mesh interface. Mesh out chooses one flit a cycle, by class round robin
+// among those with a flit and a ready seen last cycle and by port round robin
+// within SNP and RSP, into a two-entry output queue whose head drives the pins.
+// Mesh in registers every message, sends RSP and DAT completions through the
+// tracker lookup, and stages them per port and class: one REQ, one SNP, two RSP
+// and one DAT line. Each mesh_in_ready bit is registered and stays high only
+// while its staging can take every accepted message plus one.
 module ccm_mesh_if (
     input  logic              clk,
     input  logic              rst_n,
@@ -162,23 +162,23 @@ module ccm_mesh_if (
     end
 
     // ------------------------------------------------------------------
-    // Mesh out arbiter and output register
+    // Mesh out arbiter
     // ------------------------------------------------------------------
 
     logic [3:0]             ready_seen;
-    logic                   out_load;
+    logic                   out_room;
+    logic                   out_push;
     logic [3:0]             class_request;
     logic [3:0]             class_grant;
     logic [PORTS-1:0]       snp_grant;
     logic [PORTS-1:0]       rsp_grant;
     logic [1:0]             next_class;
     logic [95:0]            next_hdr;
-    logic                   out_taken;
-    logic                   taken_seen;
+    logic                   spare_valid;
 
-    // Only the load enable uses the ready pins; the choice uses last cycle's ready
-    assign out_taken = mesh_out_valid && mesh_out_ready[mesh_out_class];
-    assign out_load = !mesh_out_valid || out_taken;
+    // The choice and every pop read only flops (the spare entry's valid and
+    // last cycle's ready), because the ready pins arrive late in the cycle
+    assign out_room = !spare_valid;
 
     always_comb begin
         class_request[CLASS_REQ] = req_valid && ready_seen[CLASS_REQ];
@@ -193,7 +193,7 @@ module ccm_mesh_if (
         .clk    (clk),
         .rst_n  (rst_n),
         .request(class_request),
-        .advance(out_load),
+        .advance(out_room),
         .grant  (class_grant)
     );
 
@@ -203,7 +203,7 @@ module ccm_mesh_if (
         .clk    (clk),
         .rst_n  (rst_n),
         .request(snp_full),
-        .advance(out_load && class_grant[CLASS_SNP]),
+        .advance(out_room && class_grant[CLASS_SNP]),
         .grant  (snp_grant)
     );
 
@@ -213,15 +213,16 @@ module ccm_mesh_if (
         .clk    (clk),
         .rst_n  (rst_n),
         .request(rsp_full),
-        .advance(out_load && class_grant[CLASS_RSP]),
+        .advance(out_room && class_grant[CLASS_RSP]),
         .grant  (rsp_grant)
     );
 
     always_comb begin
-        req_pop = out_load && class_grant[CLASS_REQ];
-        drain_ready = out_load && class_grant[CLASS_DAT];
-        snp_pop = snp_grant & {PORTS{out_load && class_grant[CLASS_SNP]}};
-        rsp_pop = rsp_grant & {PORTS{out_load && class_grant[CLASS_RSP]}};
+        out_push = out_room && (|class_grant);
+        req_pop = out_room && class_grant[CLASS_REQ];
+        drain_ready = out_room && class_grant[CLASS_DAT];
+        snp_pop = snp_grant & {PORTS{out_room && class_grant[CLASS_SNP]}};
+        rsp_pop = rsp_grant & {PORTS{out_room && class_grant[CLASS_RSP]}};
 
         next_class = '0;
         next_hdr = '0;
@@ -247,6 +248,32 @@ module ccm_mesh_if (
         end
     end
 
+    // ------------------------------------------------------------------
+    // Mesh out queue: output register and one spare entry
+    // ------------------------------------------------------------------
+
+    logic                   out_taken;
+    logic                   head_free;
+    logic                   head_load;
+    logic                   spare_load;
+    logic                   taken_seen;
+    logic [1:0]             spare_class;
+    logic [95:0]            spare_hdr;
+    logic [511:0]           spare_data;
+    logic                   head_from_spare;
+    logic                   head_from_drain;
+
+    // A pushed flit goes to the head when the head is free this cycle, else
+    // to the spare entry. The spare moves up before anything new.
+    always_comb begin
+        out_taken = mesh_out_valid && mesh_out_ready[mesh_out_class];
+        head_free = !mesh_out_valid || out_taken;
+        head_load = head_free && (spare_valid || out_push);
+        spare_load = out_push && !head_free;
+        head_from_spare = spare_valid && (spare_class == 2'(CLASS_DAT));
+        head_from_drain = !spare_valid && class_grant[CLASS_DAT];
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ready_seen <= '0;
@@ -255,28 +282,62 @@ module ccm_mesh_if (
             mesh_out_flits <= '0;
         end else begin
             ready_seen <= mesh_out_ready;
-            if (out_load) begin
-                mesh_out_valid <= |class_grant;
+            if (head_free) begin
+                mesh_out_valid <= spare_valid || out_push;
             end
             taken_seen <= out_taken;
             mesh_out_flits <= mesh_out_flits + 32'(taken_seen);
         end
     end
 
-    // The gate enable is the only logic behind the mesh_out_ready pins
-    logic out_clk;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            spare_valid <= 1'b0;
+        end else begin
+            spare_valid <= !head_free && (spare_valid || out_push);
+        end
+    end
+
+    logic head_clk;
+    logic spare_clk;
+    logic spare_data_clk;
 
     ccm_clock_gate u_out_gate (
         .clk        (clk),
-        .enable     (out_load),
+        .enable     (head_load),
         .test_enable(scan_en),
-        .gated_clk  (out_clk)
+        .gated_clk  (head_clk)
     );
 
-    always_ff @(posedge out_clk) begin
-        mesh_out_class <= next_class;
-        mesh_out_hdr <= next_hdr;
-        mesh_out_data <= class_grant[CLASS_DAT] ? drain_data : '0;
+    ccm_clock_gate u_spare_gate (
+        .clk        (clk),
+        .enable     (spare_load),
+        .test_enable(scan_en),
+        .gated_clk  (spare_clk)
+    );
+
+    // The spare's line is loaded only for DAT, so the head takes zero data
+    // for every other class
+    ccm_clock_gate u_spare_data_gate (
+        .clk        (clk),
+        .enable     (spare_load && class_grant[CLASS_DAT]),
+        .test_enable(scan_en),
+        .gated_clk  (spare_data_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        mesh_out_class <= spare_valid ? spare_class : next_class;
+        mesh_out_hdr <= spare_valid ? spare_hdr : next_hdr;
+        mesh_out_data <= ({512{head_from_spare}} & spare_data) | ({512{head_from_drain}} & drain_data);
+    end
+
+    always_ff @(posedge spare_clk) begin
+        spare_class <= next_class;
+        spare_hdr <= next_hdr;
+    end
+
+    always_ff @(posedge spare_data_clk) begin
+        spare_data <= drain_data;
     end
 
     // ------------------------------------------------------------------
@@ -482,6 +543,7 @@ module ccm_mesh_if (
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (cmp_done_valid == lookup_issued[2]);
+            assert (!(spare_valid && !mesh_out_valid));
             for (int p = 0; p < PORTS; p++) begin
                 assert (!(snp_accept[p] && snp_full[p] && !snp_pop[p]));
                 assert (!(rsp_accept[p] && rsp_full[p] && !rsp_pop[p]));

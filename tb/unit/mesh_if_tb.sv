@@ -117,6 +117,7 @@ module mesh_if_tb;
     int    sink_pct;
     int    mesh_in_pct;
     bit    sources_on;
+    bit    dat_source_on;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -194,7 +195,7 @@ module mesh_if_tb;
             drain_valid <= 1'b0;
         end else if (!drain_valid || drain_ready) begin
             drain_valid <= 1'b0;
-            if (sources_on && chance(source_pct)) begin
+            if (sources_on && dat_source_on && chance(source_pct)) begin
                 drain_valid <= 1'b1;
                 drain_hdr <= source_hdr(9, source_seq[9]);
                 drain_data <= line_data(source_seq[9]);
@@ -203,14 +204,35 @@ module mesh_if_tb;
         end
     end
 
+    // A stalled class keeps its ready low
+    logic [3:0] out_stalled;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             mesh_out_ready <= '0;
         end else begin
             for (int c = 0; c < 4; c++) begin
-                mesh_out_ready[c] <= chance(out_ready_pct);
+                mesh_out_ready[c] <= chance(out_ready_pct) && !out_stalled[c];
             end
         end
+    end
+
+    // A flit that is not taken stays, with the same class, header and data
+    logic         held_valid;
+    logic [1:0]   held_class;
+    logic [95:0]  held_hdr;
+    logic [511:0] held_data;
+
+    always @(posedge clk) begin
+        if (rst_n && held_valid && (!mesh_out_valid || mesh_out_class != held_class
+                                    || mesh_out_hdr != held_hdr || mesh_out_data != held_data)) begin
+            $display("ERROR mesh out flit changed before it was taken");
+            errors++;
+        end
+        held_valid <= rst_n && mesh_out_valid && !mesh_out_ready[mesh_out_class];
+        held_class <= mesh_out_class;
+        held_hdr <= mesh_out_hdr;
+        held_data <= mesh_out_data;
     end
 
     // Mesh out checker
@@ -505,6 +527,7 @@ module mesh_if_tb;
         int start_cycle;
         int start_flits;
         int flits;
+        int stall_start [4];
 
         errors = 0;
         cycle = 0;
@@ -512,6 +535,8 @@ module mesh_if_tb;
         delivered = 0;
         dropped = 0;
         sources_on = 1'b0;
+        out_stalled = '0;
+        dat_source_on = 1'b1;
         up_link_active = '1;
         for (int s = 0; s < 10; s++) begin
             source_seq[s] = 0;
@@ -565,6 +590,43 @@ module mesh_if_tb;
             mesh_in_pct = 80;
             sources_on = 1'b1;
             wait_cycles(4000);
+            finish_traffic();
+
+        end else if (test == "class_stall") begin
+            // DAT ready held low once no DAT flit is queued: none may enter
+            // the queue, so the other classes keep moving at their share
+            out_ready_pct = 100;
+            source_pct = 100;
+            sink_pct = 100;
+            mesh_in_pct = 50;
+            sources_on = 1'b1;
+            wait_cycles(200);
+            dat_source_on = 1'b0;
+            wait_cycles(10);
+            out_stalled[3] = 1'b1;
+            wait_cycles(2);
+            dat_source_on = 1'b1;
+            wait_cycles(20);
+            start_cycle = cycle;
+            for (int c = 0; c < 4; c++) begin
+                stall_start[c] = class_count[c];
+            end
+            wait_cycles(600);
+            $display("FIGURE stalled_class_flits %0d %0d %0d %0d", class_count[0] - stall_start[0],
+                     class_count[1] - stall_start[1], class_count[2] - stall_start[2],
+                     class_count[3] - stall_start[3]);
+            if (class_count[3] != stall_start[3]) begin
+                $display("ERROR DAT moved while its ready was low");
+                errors++;
+            end
+            for (int c = 0; c < 3; c++) begin
+                if (class_count[c] - stall_start[c] < 190) begin
+                    $display("ERROR class %0d moved %0d flits in 600 cycles while DAT was stalled", c,
+                             class_count[c] - stall_start[c]);
+                    errors++;
+                end
+            end
+            out_stalled = '0;
             finish_traffic();
 
         end else if (test == "link_down") begin

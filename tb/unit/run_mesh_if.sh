@@ -6,7 +6,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/data/unit/mesh_if"
-tests=(throughput random link_down)
+tests=(throughput random class_stall link_down)
 
 # build_and_run SOURCE_ROOT BUILD_DIR: prints one line per test, returns
 # the number of failed tests
