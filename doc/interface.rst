@@ -152,8 +152,12 @@ Top-level ports
      - chains 6N to 6N+5 are those of u_portN; 24 to 27 core_clk chains of
        the top; 28 the top's ring_clk chain
 
-The mesh ports are sampled and driven by registers of the top: mesh outputs
-come straight from flops, and mesh inputs go straight into flops.
+Mesh outputs come straight from flops of the top, and every mesh input
+reaches a flop or clock gate of the top through at most a few gates.
+
+A mesh transfer happens in a cycle in which valid and the ready of its class
+(for mesh in, of its port and class) are both high. mesh_out_valid, once
+high, stays high with the same class, header and data until the transfer.
 
 ccm_port ports
 --------------
@@ -392,7 +396,11 @@ Outcome where requests meet
    * - Two ports' halves on one data SRAM
      - round robin; writes before drain reads
    * - Mesh-out classes
-     - round robin among classes with a flit and ready
+     - round robin among classes with a flit and ready high in the cycle
+       before; flits then leave in the order chosen
+   * - Mesh-out flit whose ready is low
+     - stays on the pins; the one flit that may be queued behind it and
+       every other class wait until that ready rises
    * - Mesh-out ports within a class
      - round robin
    * - Order of accepted requests at mesh out

@@ -560,9 +560,38 @@ Mesh interface
 
 Mesh out carries one flit a cycle, of class REQ (forwarded requests), SNP
 and RSP (from the ports' queues) or DAT (drained lines). A transfer happens
-when mesh_out_valid is high and mesh_out_ready of its class is high. The
-arbiter serves the classes round robin among those ready, and the ports round
-robin within a class, so RSP and DAT never wait behind REQ.
+when mesh_out_valid is high and mesh_out_ready of its class is high. A flit
+stays on the pins unchanged until it is taken.
+
+The flits pass through a two-entry output queue: the output register, which
+drives the pins, and a spare entry behind it. While the spare entry is empty
+the arbiter chooses one flit a cycle. It serves the classes round robin among
+those that have a flit and whose ready was high in the cycle before, and the
+ports round robin within SNP and RSP. The chosen flit goes into the output
+register if that register is empty or taken in the same cycle, and into the
+spare entry otherwise. A spare flit moves up as soon as the output register
+is taken, before any new flit. The choice and the pops from the REQ buffer,
+the SNP and RSP header registers and the data buffer depend only on flops,
+and mesh_out_ready drives only the queue's load enables, its two valid flops
+and the transfer counter. We did this because the mesh inputs arrive 400 ps
+into the 888 ps cycle, which leaves no room for the arbiter and the pops.
+
+With ready high, a flit chosen in cycle n is on the pins in cycle n+1 and
+taken there, so the queue holds one flit and mesh out carries one flit a
+cycle. If the output register is not taken, the next chosen flit waits in the
+spare entry and the arbiter pauses until it moves up. Mesh out holds at most
+two flits, and up to three drained lines wait behind them in the data
+buffer's read slots.
+
+Flits leave in the order in which they were chosen. A class whose ready stays
+low gets no flit into the queue, so the other classes keep moving. For
+example, REQ, SNP and RSP go on at full rate while the mesh holds DAT ready
+low. A flit whose ready falls after it was chosen waits in the queue, and the
+flit behind it and every other class wait with it until that ready rises
+again. Since the mesh's ready follows its credits, this happens only when a
+transfer of the same class has used the last credit, and the wait lasts until
+the mesh returns a credit of that class. The block therefore needs the mesh
+to return each class's credits without waiting for the block's other classes.
 
 Mesh in carries one message a cycle toward a port. A transfer happens when
 mesh_in_valid is high and mesh_in_ready for its port and class is high.
@@ -965,4 +994,6 @@ SRAMs, the read side picks a 512-bit line from four banks into three
 512-bit slots toward the mesh, and the free list of 256 lines is searched
 every cycle. The mesh interface registers every 512-bit mesh flit both ways
 and stages one data line and five headers for each port, which accounts
-for most of its 6,130 flops.
+for most of its 6,130 flops. The table predates the spare entry of the
+mesh-out queue, which adds 611 flops (class, header, data and its valid
+bit) and a multiplexer in front of the output register.
