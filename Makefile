@@ -114,7 +114,7 @@ define corner_timing
 endef
 
 $(P)/cts.hash: $(P)/place.hash FORCE
-	$(call update_hash,$@,$(P)/place.hash $(STAGE_SCRIPTS) flow/ccm_port/settings.tcl flow/scripts/cts.tcl \
+	$(call update_hash,$@,$(P)/place.hash $(STAGE_SCRIPTS) flow/ccm_port/settings.tcl flow/scripts/cts.tcl flow/scripts/scan_restitch.tcl \
 	    flow/scripts/report_timing.tcl constraints/ccm_port.func.sdc)
 $(P)/4_cts.odb: $(P)/cts.hash $(P)/3_place.odb
 	$(call openroad_stage,ccm_port,cts.tcl,4_cts)
@@ -234,7 +234,7 @@ $(T)/3_place.odb: $(T)/place.hash $(T)/2_3_scan.odb
 
 $(T)/cts.hash: $(T)/place.hash $(P)/ccm_port.lef FORCE
 	$(call update_hash,$@,$(T)/place.hash $(P)/abstract.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl \
-	    flow/scripts/cts.tcl flow/scripts/sram_clocks.tcl flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
+	    flow/scripts/cts.tcl flow/scripts/scan_restitch.tcl flow/scripts/sram_clocks.tcl flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
 $(T)/4_cts.odb: $(T)/cts.hash $(T)/3_place.odb
 	$(call openroad_stage,ccm_top,cts.tcl,4_cts)
 	$(call corner_timing,ccm_top,4_cts)

@@ -31,6 +31,10 @@ if {$level eq "ccm_top"} {
     attach_sram_clocks $sram_clock_pins
 }
 
+# Scan chains leaf by leaf, ahead of hold repair
+source flow/scripts/scan_restitch.tcl
+restitch_by_leaf [dict keys $scan_chains]
+
 # Forwarded clock
 # The tree builder hangs the tx_fclk inverter on a tx_clk leaf like a
 # register. Delay cells go between it and the port buffer, placed beside
