@@ -754,6 +754,52 @@ port's clock pins in the middle of its span. Mesh pins are on the north edge,
 ring_in on the west edge and ring_out on the east edge below the keep-out.
 Partitions route M1 to M5, the top M1 to M7.
 
+Outline
+~~~~~~~
+
+The outline that the utilization targets give, from the cell and macro
+areas that the floorplan stage measured on 24 December 2026 (partition
+netlist of RTL 736c17e, top netlist of run D in
+runs/2026-12-24-top-placement-2.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ccm_port
+     - ccm_top
+   * - synthesized standard cells
+     - 8,576.2 um2
+     - 13,223.5 um2
+   * - scan flops added
+     - 1,198.0 um2
+     - 1,334.7 um2
+   * - with 15% for trees and repair
+     - 11,240.3 um2
+     - 16,742.0 um2
+   * - SRAMs
+     -
+     - 13,853.3 um2
+   * - own core at the target
+     - 20,072 um2 at 56%
+     - 58,837 um2 at 52%
+   * - partitions
+     -
+     - 4 x 20,706 um2 = 82,825 um2
+   * - core
+     - 122.742 x 163.620 um
+     - 581.634 x 247.590 um
+   * - die (four rows of margin)
+     - 124.902 x 165.780 um, 20,706 um2
+     - 583.794 x 249.750 um, 145,803 um2
+
+The partition's core is sized by its target alone. The top's is not: at
+2:1 its 141,662 um2 would be 532 um wide, but the row of four partitions,
+their channels and the tracker column need 581.6 um, and the stack of
+strips, partitions, bus band and bank row needs 247.6 um, so the die is
+2.34:1 and the 61,182 um2 of core left beside the partitions is 4% more
+than the top needs at 52%.
+
 Clocks
 ~~~~~~
 
