@@ -251,14 +251,20 @@ flop. ``up_`` signals go to the top, ``down_`` signals come from it; a
 The port and the top keep these rules:
 
 - A transfer happens in a cycle in which valid and ready are both high.
-  valid, once high, stays high with the same data until the transfer.
+  valid, once high, stays high with the same data until the transfer. While
+  valid is low, the data signals of its bus may change and carry nothing.
 - Each request that the top takes gets exactly one accept or retry answer on
   down_ans, in the order taken; a retried one later gets one grant. Every
   request that the top takes has its place reported free exactly once on
   down_req_free.
-- up_dathdr_valid rises only after the port has seen up_dat_ready for the
-  high half of that line. The top reads a line only after its two writes are
-  in the SRAMs.
+- The header of a line is offered on up_dathdr no earlier than the second
+  cycle after the transfer of its high half (high half taken in cycle 10,
+  up_dathdr_valid high in cycle 12 at the earliest). The top reads a line
+  only after its two writes are in the SRAMs.
+- While up_dat_valid is high, up_dat_ready is low in at most three cycles in
+  a row, and the top takes a port's halves as fast as its link brings them
+  (one half every 2 ns). The port has four halves of staging and cannot hold
+  back the link, so a slower top overflows it.
 - While up_link_active is low, the port sends no new up_req or up_dat
   transfers; up_dathdr, up_snp and up_rsp keep draining. The top drops
   answers and completions for the port, keeps mesh_in_ready low for it and

@@ -403,8 +403,13 @@ fields (locked, active) are taken from every CRC-good flit; credits, answers
 and messages only in ACTIVE. The flit that completes the lock is used for the
 lock alone. REQ, SNP and RSP headers
 go to their queues. DAT0 takes the next granted line and its payload goes to
-the low half; DAT1 writes the high half of the same line, and the header with
-its line index then enters the DAT header queue.
+the low half; DAT1 writes the high half of the same line. The line is open
+from its DAT0 until its header, with the line index, enters the DAT header
+queue. That happens in the cycle after the top takes the high half, because
+up_dat_ready arrives late in the cycle and the queue's row clock gates need
+their enables early. The header thus reaches the top one cycle later than
+the high half's transfer would allow, which costs a cycle of latency on
+each line and no throughput.
 
 Ingress queues
 ~~~~~~~~~~~~~~
@@ -416,8 +421,15 @@ wait in a staging FIFO of four halves until the top's crossbar takes them.
 The DAT header queue holds DAT_HDR_DEPTH headers, each with its line index, in
 order of arrival; the top reads its head when it drains the port's next line.
 The port asks the top for lines while it holds fewer than DAT_GRANTS granted
-unused lines and its queued headers, granted lines and the line being
-written add up to fewer than DAT_HDR_DEPTH.
+unused lines and its queued headers, open lines and granted lines add up to
+fewer than DAT_HDR_DEPTH. Because a line stays open until its header is in
+the queue, every line is counted exactly once on its way, and the queue can
+always take the header.
+
+The staging cannot hold back the link, so it relies on the crossbar's bound
+in *Data buffer*: a half waits at most three cycles, and a port's halves are
+taken as fast as the link brings them. The port checks the wait with an
+assertion, and the staging's own assertion catches an overflow.
 
 Tracker, retry queue and credit reservation
 -------------------------------------------
