@@ -230,13 +230,25 @@ module ccm_ingress #(
         .count    (grant_count)
     );
 
-    // Open lines: taken by a DAT0, done when the top takes the high half
+    // Open lines: taken by a DAT0, done when the top takes the high half.
+    // A done line leaves in the next cycle, when its header enters the DAT
+    // header queue, and counts as open until then. The next line cannot be
+    // done in that cycle, because its low half is taken in between.
     logic [HW+7:0]                   open_head;
     logic [$clog2(OPEN_LINES+1)-1:0] open_count;
     logic                            open_done;
+    logic                            dathdr_push;
     logic                            open_return;
 
     assign open_done = up_dat_valid && up_dat_ready && up_dat_half;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            dathdr_push <= 1'b0;
+        end else begin
+            dathdr_push <= open_done;
+        end
+    end
 
     ccm_fifo #(
         .WIDTH(HW + 8),
@@ -248,7 +260,7 @@ module ccm_ingress #(
         .flush    (1'b0),
         .push     (grant_use),
         .push_data({msg_fields, grant_head}),
-        .pop      (open_done || open_return),
+        .pop      (dathdr_push || open_return),
         .head     (open_head),
         .count    (open_count)
     );
@@ -298,7 +310,9 @@ module ccm_ingress #(
         .count    (staging_count)
     );
 
-    // DAT header queue
+    // DAT header queue. The push waits a cycle in dathdr_push because
+    // up_dat_ready arrives late in the cycle, and the queue's 63 row gates
+    // need their enables early.
     logic [$clog2(DAT_HDR_DEPTH+1)-1:0] dathdr_count;
     logic [HW-1:0]                      dathdr_fields;
 
@@ -312,7 +326,7 @@ module ccm_ingress #(
         .rst_n    (rst_n),
         .scan_en  (scan_en),
         .flush    (1'b0),
-        .push     (open_done),
+        .push     (dathdr_push),
         .push_data(open_head),
         .out_valid(up_dathdr_valid),
         .out_data ({dathdr_fields, up_dathdr_line}),
@@ -320,8 +334,12 @@ module ccm_ingress #(
         .count    (dathdr_count)
     );
 
-    // Line returns after the link went down, open lines first
-    assign open_return = flush && (open_count != '0) && !open_done;
+    // Line returns after the link went down, open lines first. A high half
+    // on offer may still be taken in the first cycle of the flush, and a
+    // line done in the cycle before is still at the head, so both hold the
+    // return back. The offer is checked rather than the transfer, to keep
+    // up_dat_ready off the open lines.
+    assign open_return = flush && (open_count != '0) && !(up_dat_valid && up_dat_half) && !dathdr_push;
     assign grant_return = flush && (open_count == '0) && (grant_count != '0);
 
     always_ff @(posedge clk) begin
@@ -433,6 +451,11 @@ module ccm_ingress #(
     assert property (@(posedge clk) disable iff (!rst_n) CW'(down_req_free) <= req_at_top_sum);
     assert property (@(posedge clk) disable iff (!rst_n) staging_count <= 3'(STAGING_HALVES));
     assert property (@(posedge clk) disable iff (!rst_n) !(open_done && (open_count == '0)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(open_done && dathdr_push));
+    assert property (@(posedge clk) disable iff (!rst_n) !(up_dat_valid && !up_dat_ready &&
+                                                           $past(up_dat_valid && !up_dat_ready, 1) &&
+                                                           $past(up_dat_valid && !up_dat_ready, 2) &&
+                                                           $past(up_dat_valid && !up_dat_ready, 3)));
     assert property (@(posedge clk) disable iff (!rst_n) CW'(req_count) <= CW'(REQ_CREDITS));
 
 endmodule

@@ -24,27 +24,37 @@ module ccm_queue #(
     logic [PTR_W-1:0] read_ptr;
     logic [COUNT_W-1:0] store_count;
 
-    logic pop;
-    logic store_empty;
-    logic to_output;
-    logic to_store;
-    logic from_store;
+    logic             pop;
+    logic             store_empty;
+    logic             next_valid;
+    logic [WIDTH-1:0] next_data;
+    logic             load;
+    logic             to_output;
+    logic             to_store;
+    logic             from_store;
 
     // An entry pushed into an empty queue is offered in the next cycle.
     // DEPTH counts the output register, and a push into a full queue is an
     // error because the queue has no ready.
     assign pop = out_valid && out_ready;
     assign store_empty = (store_count == '0);
-    assign to_output = push && store_empty && (!out_valid || pop);
-    assign to_store = push && !to_output;
-    assign from_store = pop && !store_empty;
     assign count = store_count + COUNT_W'(out_valid);
+
+    // Next head, chosen without out_ready. The store is never filled while
+    // the output register is empty, so a load takes the store's oldest
+    // entry, or the push when the store is empty.
+    assign next_valid = push || !store_empty;
+    assign next_data = store_empty ? push_data : store[read_ptr];
+    assign load = next_valid && (!out_valid || out_ready);
+    assign to_output = load && store_empty;
+    assign to_store = push && !to_output;
+    assign from_store = load && !store_empty;
 
     // Output register
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
             out_valid <= 1'b0;
-        end else if (to_output || from_store) begin
+        end else if (load) begin
             out_valid <= 1'b1;
         end else if (pop) begin
             out_valid <= 1'b0;
@@ -53,12 +63,12 @@ module ccm_queue #(
 
     // The output register takes a hold multiplexer rather than a clock gate,
     // because out_ready comes from the other level late in the cycle and a
-    // gate's enable is due well before the flops' clock edge.
+    // gate's enable is due well before the flops' clock edge. The data are
+    // loaded whenever the register is empty or taken, also with nothing to
+    // load, so out_ready passes a single OR on its way to the select.
     always_ff @(posedge clk) begin
-        if (from_store) begin
-            out_data <= store[read_ptr];
-        end else if (to_output) begin
-            out_data <= push_data;
+        if (!out_valid || out_ready) begin
+            out_data <= next_data;
         end
     end
 
@@ -102,5 +112,6 @@ module ccm_queue #(
     end
 
     assert property (@(posedge clk) disable iff (!rst_n) !(push && !flush && (count == COUNT_W'(DEPTH)) && !pop));
+    assert property (@(posedge clk) disable iff (!rst_n) !(!store_empty && !out_valid));
 
 endmodule

@@ -96,6 +96,7 @@ module ingress_tb;
     int           lines_granted = 0;
     int           lines_drained = 0;
     int           req_decoded_at = -10;
+    int           dat_wait = 0;
 
     // Port, entry and cmp are zero on the link
     function automatic logic [95:0] make_hdr(input int kind, input int number);
@@ -197,7 +198,13 @@ module ingress_tb;
             up_req_ready <= ($urandom_range(0, 99) < 60);
             up_snp_ready <= ($urandom_range(0, 99) < 60);
             up_rsp_ready <= ($urandom_range(0, 99) < 60);
-            up_dat_ready <= ($urandom_range(0, 99) < (slow_top ? 10 : 85));
+            // A half never waits more than three cycles, also with the top slow
+            if (up_dat_valid && !up_dat_ready) begin
+                dat_wait++;
+            end else begin
+                dat_wait = 0;
+            end
+            up_dat_ready <= (dat_wait >= 3) || ($urandom_range(0, 99) < (slow_top ? 20 : 85));
             up_dathdr_pop <= up_dathdr_valid && !up_dathdr_pop && ($urandom_range(0, 99) < 50);
 
             down_line_grant_valid <= 1'b0;

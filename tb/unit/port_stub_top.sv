@@ -306,6 +306,7 @@ module port_stub_top #(
     logic         line_granted [256];
     int           line_pool [$];
     int           pop_wait;
+    int           dat_wait;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -313,6 +314,7 @@ module port_stub_top #(
             up_dat_ready <= 1'b0;
             up_dathdr_pop <= 1'b0;
             pop_wait = 0;
+            dat_wait = 0;
             line_pool.delete();
             for (int line = 0; line < 256; line++) begin
                 line_pool.push_back(line);
@@ -351,7 +353,13 @@ module port_stub_top #(
                 end
                 line_written[up_dat_line][up_dat_half] = 1'b1;
             end
-            up_dat_ready <= chance(READY_PERCENT + 20);
+            // A half never waits more than three cycles
+            if (up_dat_valid && !up_dat_ready) begin
+                dat_wait++;
+            end else begin
+                dat_wait = 0;
+            end
+            up_dat_ready <= (dat_wait >= 3) || chance(READY_PERCENT + 20);
 
             up_dathdr_pop <= 1'b0;
             if (up_dathdr_valid && !up_dathdr_pop) begin
