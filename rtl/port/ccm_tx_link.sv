@@ -391,7 +391,9 @@ module ccm_tx_link #(
     logic [TX_REQ_STORE-1:0] entry_used;
     logic [TX_REQ_STORE-1:0] oldest_new;
     logic [TX_REQ_STORE-1:0] oldest_granted;
-    logic [STORE_W-1:0] alloc_entry;
+    logic [TX_REQ_STORE-1:0] alloc_select;
+    logic [TX_REQ_STORE-1:0] free_kept;
+    logic               alloc_now;
     logic [STORE_W-1:0] new_entry;
     logic [STORE_W-1:0] resend_entry;
     logic               req_in;
@@ -399,6 +401,7 @@ module ccm_tx_link #(
     logic               any_granted;
 
     assign req_in = down_req_valid && down_req_ready;
+    assign alloc_now = req_in && !flush;
 
     always_comb begin
         for (int entry = 0; entry < TX_REQ_STORE; entry++) begin
@@ -418,14 +421,18 @@ module ccm_tx_link #(
         end
     end
 
+    // A new request takes the lowest free entry. The choice is one-hot, so
+    // that down_req_valid meets it in a single AND at each row gate.
     always_comb begin
-        alloc_entry = '0;
+        for (int entry = 0; entry < TX_REQ_STORE; entry++) begin
+            alloc_select[entry] = entry_free[entry] && ((entry_free & ((TX_REQ_STORE'(1) << entry) - 1'b1)) == '0);
+        end
+    end
+
+    always_comb begin
         new_entry = '0;
         resend_entry = '0;
         for (int entry = TX_REQ_STORE - 1; entry >= 0; entry--) begin
-            if (entry_free[entry]) begin
-                alloc_entry = STORE_W'(entry);
-            end
             if (oldest_new[entry]) begin
                 new_entry = STORE_W'(entry);
             end
@@ -487,10 +494,8 @@ module ccm_tx_link #(
                     state = ENTRY_SENT;
                 end
             end
-            if (req_in && !flush && (alloc_entry == STORE_W'(entry))) begin
-                state = ENTRY_NEW;
-            end
-            entry_state_next[entry] = state;
+            free_kept[entry] = (state == ENTRY_FREE);
+            entry_state_next[entry] = (alloc_now && alloc_select[entry]) ? ENTRY_NEW : state;
         end
     end
 
@@ -504,12 +509,9 @@ module ccm_tx_link #(
             for (int entry = 0; entry < TX_REQ_STORE; entry++) begin
                 entry_state[entry] <= entry_state_next[entry];
             end
-            down_req_ready <= 1'b0;
-            for (int entry = 0; entry < TX_REQ_STORE; entry++) begin
-                if (entry_state_next[entry] == ENTRY_FREE) begin
-                    down_req_ready <= 1'b1;
-                end
-            end
+            // A free entry in the next cycle, with the request that arrives
+            // now taken into account last, because it is late
+            down_req_ready <= alloc_now ? ((free_kept & ~alloc_select) != '0) : (free_kept != '0);
         end
     end
 
@@ -521,10 +523,10 @@ module ccm_tx_link #(
             end
         end else if (req_in) begin
             for (int entry = 0; entry < TX_REQ_STORE; entry++) begin
-                if (alloc_entry == STORE_W'(entry)) begin
+                if (alloc_select[entry]) begin
                     entry_older[entry] <= entry_used & ~(TX_REQ_STORE'(1) << entry);
                 end else begin
-                    entry_older[entry][alloc_entry] <= 1'b0;
+                    entry_older[entry] <= entry_older[entry] & ~alloc_select;
                 end
             end
         end
@@ -536,7 +538,7 @@ module ccm_tx_link #(
 
         ccm_clock_gate u_gate (
             .clk        (clk),
-            .enable     (req_in && (alloc_entry == STORE_W'(slot))),
+            .enable     (req_in && alloc_select[slot]),
             .test_enable(scan_en),
             .gated_clk  (slot_clk)
         );
@@ -710,9 +712,10 @@ module ccm_tx_link #(
     end
 
     // Answer queue. Each answer is {tag, kind}, as in the control field, and
-    // the two oldest go into the next beat 0.
+    // the two oldest go into the next beat 0. The write slot is kept one-hot,
+    // so that down_ans_valid meets it in a single AND at each row gate.
     logic [11:0] answer_store [ANSWER_DEPTH];
-    logic [3:0]  answer_write;
+    logic [ANSWER_DEPTH-1:0] answer_write;
     logic [3:0]  answer_read;
     logic [4:0]  answer_count;
     logic [1:0]  answer_taken;
@@ -741,7 +744,7 @@ module ccm_tx_link #(
 
         ccm_clock_gate u_gate (
             .clk        (clk),
-            .enable     (answer_in && (answer_write == 4'(slot))),
+            .enable     (answer_in && answer_write[slot]),
             .test_enable(scan_en),
             .gated_clk  (slot_clk)
         );
@@ -755,11 +758,13 @@ module ccm_tx_link #(
 
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
-            answer_write <= '0;
+            answer_write <= ANSWER_DEPTH'(1);
             answer_read <= '0;
             answer_count <= '0;
         end else begin
-            answer_write <= answer_write + 4'(answer_in);
+            if (answer_in) begin
+                answer_write <= {answer_write[ANSWER_DEPTH-2:0], answer_write[ANSWER_DEPTH-1]};
+            end
             answer_read <= answer_read + 4'(answer_taken);
             answer_count <= answer_count + 5'(answer_in) - 5'(answer_taken);
         end
