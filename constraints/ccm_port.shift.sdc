@@ -51,7 +51,12 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-set rx_inputs [get_ports {rx_rst_n rx_data[*] scan_in[3]}]
+# The receive PHY keeps its window in shift mode, and the capture flops'
+# data pins are still timed
+set_input_delay -clock rx_fclk -max 700 [get_ports {rx_data[*]}]
+set_input_delay -clock rx_fclk -min 300 [get_ports {rx_data[*]}]
+
+set rx_inputs [get_ports {rx_rst_n scan_in[3]}]
 set_input_delay {*}$rx_outside -max 4000 $rx_inputs
 set_input_delay {*}$rx_outside -min 0 $rx_inputs
 set_output_delay {*}$rx_outside -max 4000 [get_ports {scan_out[3]}]
@@ -70,6 +75,12 @@ set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Resets
+# Asserted asynchronously and released through a synchronizer in each
+# domain, as in functional mode
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n rx_rst_n tx_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n ring_rst_n}]
 
 # Crossings
 # Shift moves data only along chains, each in one clock domain. The

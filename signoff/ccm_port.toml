@@ -33,7 +33,7 @@ sdc = ["constraints/ccm_port.shift.sdc"]
 # the top, the bus toward the top from the mean core_clk arrival
 [[timing.port]]
 name = ["rx_data*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.3, 0.7]
 against = "pin"
 load_ff = 10
@@ -72,6 +72,69 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Scan chains and their ports are added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis"
+
+# Clock-domain crossings, each behind ccm_sync or a reset synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack_q", "u_ring_node.request_q", "u_rx_lanes.write_count_q[2]", "u_rx_lanes.write_gray_q",
+        "u_tx_lanes.read_gray_q", "u_tx_lanes.write_count_q[2]", "u_tx_lanes.write_gray_q"]
+reason = "lane FIFO Gray pointers and the ring node's request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.meta", "u_ring_rst_sync.sync"]
+reason = "ring reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_link_rst_sync.meta", "u_link_rst_sync.sync", "u_tx_core_rst_sync.meta", "u_tx_core_rst_sync.sync",
+      "u_tx_side_rst_sync.meta", "u_tx_side_rst_sync.sync"]
+reason = "transmit PHY reset: the lane FIFO reset unit in both clocks and the link reset in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_link_rst_sync.meta", "u_link_rst_sync.sync", "u_rx_core_rst_sync.meta", "u_rx_core_rst_sync.sync",
+      "u_rx_side_rst_sync.meta", "u_rx_side_rst_sync.sync"]
+reason = "receive PHY reset: the lane FIFO reset unit in both clocks and the link reset in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_rx_lanes.read_side_up_q", "u_tx_lanes.read_side_up_q"]
+reason = "core reset, and each lane FIFO's read side holding its write side in reset until it is up, all through reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_lanes.g_lane[*].u_lane.g_slot[*].storage_q"]
+to = ["u_tx_lanes.g_lane[*].u_lane.tx_data"]
+reason = "transmit lane FIFO words, read in tx_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lanes.g_lane[*].u_lane.g_slot[*].storage_q"]
+to = ["u_rx_lanes.rx_beat_data"]
+reason = "receive lane FIFO words, read in core_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+to = ["u_ring_node.out_bytes"]
+reason = "register read data, held until the synchronized acknowledge takes it into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_wdata", "u_ring_node.reg_write", "u_ring_node.reg_addr"]
+to = ["u_regs.scratch", "u_regs.reg_rdata"]
+reason = "register address and write data, held in ring_clk until the synchronized request takes them into core_clk"
 
 # Code that no legal input reaches
 [[coverage.exclude]]
