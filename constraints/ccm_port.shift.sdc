@@ -84,17 +84,29 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n ring_rst_n}]
 
 # Crossings
 # Shift moves data only along chains, each in one clock domain. The
-# functional crossings between domains keep the same synchronizer bound as
-# in functional mode, scaled to the shift period.
+# functional crossings keep their synchronizer bounds, scaled to the shift
+# period.
+
+# Receive lane FIFO pointers into core_clk, through Gray synchronizers
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks rx_fclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_fclk] -to [get_clocks core_clk]
+
+# Receive read side's start into rx_fclk, through a synchronizer
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks rx_fclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk]
+
+# Transmit lane FIFO pointers into tx_clk, through Gray synchronizers
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+
+# Transmit read pointer back into core_clk, through synchronizers
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks tx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+
+# Ring node handshake into core_clk, through synchronizers
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Ring node handshake back into ring_clk, through synchronizers
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -68,7 +68,11 @@ foreach port {0 1 2 3} {
     }
     lappend ring_inputs "scan_in\[[expr {6 * $port + 5}]\]"
     lappend ring_outputs "scan_out\[[expr {6 * $port + 5}]\]"
-    shift_budget p${port}_rx_fclk [list p${port}_rx_rst_n "p${port}_rx_data\[*\]" "scan_in\[[expr {6 * $port + 3}]\]"] \
+    # The receive PHY keeps its window in shift mode, and the capture flops'
+    # data pins are still timed
+    set_input_delay -clock p${port}_rx_fclk -max 700 [get_ports "p${port}_rx_data\[*\]"]
+    set_input_delay -clock p${port}_rx_fclk -min 300 [get_ports "p${port}_rx_data\[*\]"]
+    shift_budget p${port}_rx_fclk [list p${port}_rx_rst_n "scan_in\[[expr {6 * $port + 3}]\]"] \
         [list "scan_out\[[expr {6 * $port + 3}]\]"]
     shift_budget p${port}_tx_clk [list p${port}_tx_rst_n "scan_in\[[expr {6 * $port + 4}]\]"] \
         [list "p${port}_tx_data\[*\]" "scan_out\[[expr {6 * $port + 4}]\]"]
@@ -76,10 +80,20 @@ foreach port {0 1 2 3} {
 shift_budget core_clk $core_inputs $core_outputs
 shift_budget ring_clk $ring_inputs $ring_outputs
 
+# Resets
+# Asserted asynchronously and released through a synchronizer in each
+# domain, as in functional mode
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n p*_rx_rst_n p*_tx_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n p*_rx_rst_n p*_tx_rst_n ring_rst_n}]
+
 # Crossings
 # Shift moves data only along chains, each in one clock domain. The ring
 # handshake at the top keeps its functional bound, scaled to the shift period.
+
+# Ring node handshake into core_clk, through synchronizers
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Ring node handshake back into ring_clk, through synchronizers
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
