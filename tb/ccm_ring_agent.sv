@@ -154,7 +154,11 @@ module ccm_ring_agent (
         if (ring_rst_n && $isunknown(ring_out_valid)) begin
             fail("ring_out_valid unknown out of ring reset");
         end
-        if (ring_out_valid) begin
+        // ring_out means nothing while ring_rst_n is low, and the node's
+        // output register clears only on the clock edges of the reset
+        if (!ring_rst_n) begin
+            receive_position = 0;
+        end else if (ring_out_valid) begin
             received_bytes[receive_position] = ring_out_data;
             receive_position++;
             if (receive_position == 6) begin

@@ -11,10 +11,20 @@ module ccm_tb;
     logic tx_fclk [PORTS];
     logic [255:0] rx_data [PORTS];
     logic [255:0] tx_data [PORTS];
-    logic core_rst_n = 1'b0;
-    logic ring_rst_n = 1'b0;
-    logic rx_rst_n [PORTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
-    logic tx_rst_n [PORTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+    logic core_rst_n = 1'b1;
+    logic ring_rst_n = 1'b1;
+    logic rx_rst_n [PORTS] = '{1'b1, 1'b1, 1'b1, 1'b1};
+    logic tx_rst_n [PORTS] = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+    // Every reset starts with a falling edge, so that the reset synchronizers
+    // clear from any start state before the first clock edge
+    initial begin
+        #0.001;
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        rx_rst_n = '{1'b0, 1'b0, 1'b0, 1'b0};
+        tx_rst_n = '{1'b0, 1'b0, 1'b0, 1'b0};
+    end
 
     // Mesh, ring and test pins
     logic         mesh_out_valid;
