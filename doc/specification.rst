@@ -609,6 +609,46 @@ flops drive pN_tx_data on the rising tx_clk edge, and tx_fclk is tx_clk
 inverted through a gate placed at the same clock leaf. An underflow (a read
 of an unwritten slot) is an assertion failure.
 
+First beat after a transmit reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit lanes of port N leave reset when pN_tx_rst_n and core_rst_n
+are both high again. pN_tx_data is zero from the first tx_clk edge of the
+reset until the first beat, which is beat 0 of a NULL flit and leaves on
+the ninth or tenth rising pN_tx_clk edge after the release (8 to 10 ns)
+at LANE_FIFO_DEPTH 4. We number the tx_clk edges from the first one after the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - tx_clk 1, 2
+     - the read side's reset synchronizer releases
+   * - tx_clk 3
+     - the read side shows that it is up
+   * - core_clk a, a+1
+     - that flag passes ``ccm_sync``; a is the first core_clk edge after
+       tx_clk edge 3
+   * - core_clk a+2, a+3
+     - the core side writes its first two beats (LANE_FIFO_DEPTH/2)
+   * - tx_clk b, b+1
+     - the write pointer passes ``ccm_sync``; b is the first tx_clk edge
+       after core_clk edge a+3
+   * - tx_clk b+2
+     - the read side starts, having seen the second beat
+   * - tx_clk b+3
+     - the launch flops drive the first beat
+
+The core_clk edge a+3 comes 2.66 to 3.55 ns after tx_clk edge 3. Edge b
+is therefore edge 6 when edge a follows tx_clk edge 3 by less than 0.34 ns,
+and edge 7 otherwise, which puts the first beat on edge 9 or 10. The table
+lets every synchronizer take its input on the first edge after it changes,
+as simulation does, and the testbench holds every transmit reset to edge 9
+or 10. In silicon each of the three crossings (the reset release, the flag
+and the write pointer) can resolve one edge later, so an integrator should
+allow for the first beat up to edge 13.
+
 Accept-or-retry budget
 ----------------------
 

@@ -202,6 +202,48 @@ module ccm_tb;
         end
     end
 
+    // First beat after a transmit reset. The transmit lanes of port N leave
+    // reset when pN_tx_rst_n and core_rst_n are both high, and the first
+    // beat must then leave on rising tx_clk edge TX_FIRST_EDGE_MIN or
+    // TX_FIRST_EDGE_MAX after that moment. tx_data is zero until then, and
+    // beat 0 of a NULL flit never is.
+    int first_beat_edges [PORTS][TX_FIRST_EDGE_MAX + 1] = '{default: '{default: 0}};
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_first_beat
+        logic lanes_up;
+
+        assign lanes_up = tx_rst_n[port] && core_rst_n;
+
+        initial begin
+            forever begin
+                int edges;
+                bit seen;
+                @(posedge lanes_up);
+                edges = 0;
+                seen = 1'b0;
+                while (lanes_up && !seen && edges < TX_FIRST_EDGE_MAX) begin
+                    @(posedge tx_clk[port] or negedge lanes_up);
+                    if (lanes_up) begin
+                        edges++;
+                        @(negedge tx_clk[port]);
+                        seen = (tx_data[port] != '0);
+                    end
+                end
+                if (lanes_up && !finishing) begin
+                    if (!seen) begin
+                        fail($sformatf("port %0d: no beat on pN_tx_data within %0d tx_clk edges of the transmit reset's end",
+                                       port, TX_FIRST_EDGE_MAX));
+                    end else if (edges < TX_FIRST_EDGE_MIN) begin
+                        fail($sformatf("port %0d: first beat after the transmit reset's end on tx_clk edge %0d, expected %0d or %0d",
+                                       port, edges, TX_FIRST_EDGE_MIN, TX_FIRST_EDGE_MAX));
+                    end else begin
+                        first_beat_edges[port][edges]++;
+                    end
+                end
+            end
+        end
+    end
+
     // Watchdog
     initial begin
         #(1.0);
@@ -1019,6 +1061,33 @@ module ccm_tb;
         check_rest_registers(1'b0);
     endtask
 
+    // A transmit reset of one port that ends just after a rising tx_clk
+    // edge, with the next core_clk edge core_lead_ns later. Where the first
+    // beat falls depends on these two phases alone.
+    real core_edge_ns = 0.0;
+
+    always @(posedge core_clk) begin
+        core_edge_ns = $realtime;
+    end
+
+    task automatic tx_reset_at_phase(int port, real core_lead_ns);
+        longint activations;
+        real lead;
+        activations = link_end[port].activations;
+        assert_resets(1'b0, 4'b0000, 4'(1 << port), 1'b0);
+        #(16.0);
+        forever begin
+            @(posedge tx_clk[port]);
+            #(0.01);
+            lead = core_edge_ns + core_period_ns - $realtime;
+            if (lead >= core_lead_ns && lead < core_lead_ns + core_period_ns / 8.0) begin
+                break;
+            end
+        end
+        release_resets(1'b0, 4'b0000, 4'(1 << port), 1'b0);
+        wait_relinked(port, activations, 6000.0, "after a transmit reset at a chosen phase");
+    endtask
+
     // Minimum-length resets, alone and together, from a random state, with
     // the release stepped through a core_clk period in twelfths so that each
     // kind of reset meets four different phases
@@ -1040,6 +1109,13 @@ module ccm_tb;
                 4: reset_pulse(1'b1, 4'hF, 4'hF, 1'b1, 16.0, 40.0, offset, port);
                 default: reset_pulse(1'b0, 4'(1 << port), 4'(1 << port), 1'b0, 16.0, 0.0, offset, port);
             endcase
+        end
+
+        // Transmit resets ending in each eighth of a core_clk period after
+        // a tx_clk edge, two for each port
+        for (int step = 0; step < 8; step++) begin
+            #(real'(rand_range(150, 400)));
+            tx_reset_at_phase(step % PORTS, real'(step) * core_period_ns / 8.0);
         end
         #(300.0);
         drain(8000.0);
@@ -1239,6 +1315,9 @@ module ccm_tb;
                      port, link_end[port].sent_messages, link_end[port].received_messages,
                      link_end[port].answers_timed, link_end[port].answer_ns_max,
                      link_end[port].answer_bound_ns(), link_end[port].activations);
+            $display("port %0d: first beat after a transmit reset on tx_clk edge %0d %0d times, on edge %0d %0d times",
+                     port, TX_FIRST_EDGE_MIN, first_beat_edges[port][TX_FIRST_EDGE_MIN],
+                     TX_FIRST_EDGE_MAX, first_beat_edges[port][TX_FIRST_EDGE_MAX]);
         end
     endfunction
 

@@ -44,6 +44,11 @@ package ccm_tb_pkg;
     localparam int DIR_UP = 0;
     localparam int DIR_DOWN = 1;
 
+    // Rising tx_clk edges from the end of a transmit reset to the first
+    // beat at the pins, at LANE_FIFO_DEPTH 4
+    localparam int TX_FIRST_EDGE_MIN = 9;
+    localparam int TX_FIRST_EDGE_MAX = 10;
+
     // A message sent within this time before a link goes down may be lost
     // with it. It covers capture, the lane FIFO, the pop and the decode.
     localparam real CUT_MARGIN_NS = 12.0;

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Quick testbench runner outside sign-off: one Verilator build, every run of tb/runs.txt.
 # RTL_FILES (space-separated) replaces the design's file list when set.
-# BENCH_OUT names the build folder, build/bench by default.
+# BENCH_OUT names the build folder, build/bench by default; BENCH_JOBS the build threads, 4 by default.
 # With --cases [NAME...] it instead applies each tests/cases/bench_*.patch to a copy of
 # the RTL and requires the run named in the patch to fail with the message it names.
 set -u
@@ -39,7 +39,7 @@ build() {
     local objdir=$1
     shift
     # Start state, optimization and seed as sign-off builds and runs the bench
-    if ! verilator --binary --timing $ASSERT -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    if ! verilator --binary --timing $ASSERT -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
             --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
             --timescale 1ns/1ps --top-module ccm_tb +incdir+tb \
             -Mdir "$objdir" -o ccm_tb_sim "$@" "${bench[@]}" > "$objdir.log" 2>&1; then
