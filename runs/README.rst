@@ -132,8 +132,8 @@ Records
 The records of the runs named 2026-12-23-port-first-placement,
 2026-12-23-port-lane-fifo-depth, 2026-12-23-port-placement,
 2026-12-23-top-placement, 2026-12-24-port-route, 2026-12-24-port-route-2,
-2026-12-24-top-placement and 2026-12-24-bench-mutants are in files of those
-names.
+2026-12-24-top-placement, 2026-12-24-bench-mutants and
+2026-12-24-bench-mutants-2 are in files of those names.
 
 2026-12-23-ci-flow
 ~~~~~~~~~~~~~~~~~~
