@@ -80,6 +80,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
 
+# Header fields that the top owns: the tracker entry (bits 72:64), the port
+# number (63:62) and the reserved bit 95. The port sends them as zero and
+# does not read them.
+[[allow]]
+what = "constant_output"
+names = [
+    "up_dathdr[62]", "up_dathdr[63]", "up_dathdr[64]", "up_dathdr[65]", "up_dathdr[66]", "up_dathdr[67]",
+    "up_dathdr[68]", "up_dathdr[69]", "up_dathdr[70]", "up_dathdr[71]", "up_dathdr[72]", "up_dathdr[95]",
+    "up_req_hdr[62]", "up_req_hdr[63]", "up_req_hdr[64]", "up_req_hdr[65]", "up_req_hdr[66]", "up_req_hdr[67]",
+    "up_req_hdr[68]", "up_req_hdr[69]", "up_req_hdr[70]", "up_req_hdr[71]", "up_req_hdr[72]", "up_req_hdr[95]",
+    "up_rsp_hdr[62]", "up_rsp_hdr[63]", "up_rsp_hdr[64]", "up_rsp_hdr[65]", "up_rsp_hdr[66]", "up_rsp_hdr[67]",
+    "up_rsp_hdr[68]", "up_rsp_hdr[69]", "up_rsp_hdr[70]", "up_rsp_hdr[71]", "up_rsp_hdr[72]", "up_rsp_hdr[95]",
+    "up_snp_hdr[62]", "up_snp_hdr[63]", "up_snp_hdr[64]", "up_snp_hdr[65]", "up_snp_hdr[66]", "up_snp_hdr[67]",
+    "up_snp_hdr[68]", "up_snp_hdr[69]", "up_snp_hdr[70]", "up_snp_hdr[71]", "up_snp_hdr[72]", "up_snp_hdr[95]",
+]
+reason = "entry, port and reserved header fields, filled in by the top"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "down_dat_hdr[62]", "down_dat_hdr[63]", "down_dat_hdr[64]", "down_dat_hdr[65]", "down_dat_hdr[66]", "down_dat_hdr[67]",
+    "down_dat_hdr[68]", "down_dat_hdr[69]", "down_dat_hdr[70]", "down_dat_hdr[71]", "down_dat_hdr[72]", "down_dat_hdr[95]",
+    "down_req_hdr[62]", "down_req_hdr[63]", "down_req_hdr[64]", "down_req_hdr[65]", "down_req_hdr[66]", "down_req_hdr[67]",
+    "down_req_hdr[68]", "down_req_hdr[69]", "down_req_hdr[70]", "down_req_hdr[71]", "down_req_hdr[72]", "down_req_hdr[95]",
+    "down_rsp_hdr[62]", "down_rsp_hdr[63]", "down_rsp_hdr[64]", "down_rsp_hdr[65]", "down_rsp_hdr[66]", "down_rsp_hdr[67]",
+    "down_rsp_hdr[68]", "down_rsp_hdr[69]", "down_rsp_hdr[70]", "down_rsp_hdr[71]", "down_rsp_hdr[72]", "down_rsp_hdr[95]",
+    "down_snp_hdr[62]", "down_snp_hdr[63]", "down_snp_hdr[64]", "down_snp_hdr[65]", "down_snp_hdr[66]", "down_snp_hdr[67]",
+    "down_snp_hdr[68]", "down_snp_hdr[69]", "down_snp_hdr[70]", "down_snp_hdr[71]", "down_snp_hdr[72]", "down_snp_hdr[95]",
+]
+reason = "entry, port and reserved header fields, which the port does not use"
+
 # Clock-domain crossings, each behind ccm_sync or a reset synchronizer
 [[crossing]]
 scheme = "synchroniser"
