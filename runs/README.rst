@@ -17,6 +17,33 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-24-port-route-4
+     - ccm_port
+     - final views and GDS; sign-off started at the session's end
+     - core_clk -339.6 (slow, extracted; DAT header queue row clocks)
+     - -15,124 (162 endpoints)
+     - -240.5 slow, -225.3 fast
+     - 0
+     - 0 (router)
+     - 596,982 um of wire
+   * - 2026-12-24-port-route-3
+     - ccm_port
+     - final views and GDS, first full sign-off run (FAIL)
+     - core_clk -24.2 (sign-off, func SS)
+     - -797 (63 endpoints)
+     - -10.7 FF (sign-off)
+     - 0
+     - 0 (sign-off deck, 45 windows)
+     - 11,580 (72,462 cells, 58.0%)
+   * - 2026-12-24-top-placement-2, run D
+     - ccm_top
+     - detailed placement
+     - core_clk -46.7 (scan inputs); -41.2 functional
+     - -3,228 (246 endpoints)
+     - not judged (ideal clocks)
+     - not routed
+     - not routed
+     - 16,027 (123,040 cells, 78.3% with partitions and SRAMs)
    * - 2026-12-24-port-route-2
      - ccm_port
      - detailed route to 0 violations; database lost to a script edited during the run
@@ -132,7 +159,8 @@ Records
 The records of the runs named 2026-12-23-port-first-placement,
 2026-12-23-port-lane-fifo-depth, 2026-12-23-port-placement,
 2026-12-23-top-placement, 2026-12-24-port-route, 2026-12-24-port-route-2,
-2026-12-24-top-placement, 2026-12-24-bench-mutants and
+2026-12-24-port-route-3, 2026-12-24-port-route-4, 2026-12-24-top-placement,
+2026-12-24-top-placement-2, 2026-12-24-bench-mutants and
 2026-12-24-bench-mutants-2 are in files of those names.
 
 2026-12-23-ci-flow
