@@ -66,6 +66,10 @@ each row's flops together (a region per queue or a tighter cluster
 diameter under gates), and judge the tree again at global route before
 detailed routing.
 
-The extracted figures are the final stage's own one-corner timing.
-``signoff run --record`` on this database was started at the end of the
-session; its verdict is in runs/signoff.csv only if it finished.
+The extracted figures are the final stage's own one-corner timing. The
+sign-off run on this database (``--record``, started at the end of the
+session) showed the same misses and one more cause: 433 pins over the 0.32
+ns slew limit at SS, worst 1.272 ns at the DAT header queue's row inputs,
+so the queue's broadcast write data is also under-buffered after routing.
+Structure, crossings and equiv passed there after the configuration fixes of
+2026-12-24-port-route-3.
