@@ -68,11 +68,7 @@ foreach port {0 1 2 3} {
     }
     lappend ring_inputs "scan_in\[[expr {6 * $port + 5}]\]"
     lappend ring_outputs "scan_out\[[expr {6 * $port + 5}]\]"
-    # The receive PHY keeps its window in shift mode, and the capture flops'
-    # data pins are still timed
-    set_input_delay -clock p${port}_rx_fclk -max 700 [get_ports "p${port}_rx_data\[*\]"]
-    set_input_delay -clock p${port}_rx_fclk -min 300 [get_ports "p${port}_rx_data\[*\]"]
-    shift_budget p${port}_rx_fclk [list p${port}_rx_rst_n "scan_in\[[expr {6 * $port + 3}]\]"] \
+    shift_budget p${port}_rx_fclk [list p${port}_rx_rst_n "p${port}_rx_data\[*\]" "scan_in\[[expr {6 * $port + 3}]\]"] \
         [list "scan_out\[[expr {6 * $port + 3}]\]"]
     shift_budget p${port}_tx_clk [list p${port}_tx_rst_n "scan_in\[[expr {6 * $port + 4}]\]"] \
         [list "p${port}_tx_data\[*\]" "scan_out\[[expr {6 * $port + 4}]\]"]
