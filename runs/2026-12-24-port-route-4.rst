@@ -71,5 +71,10 @@ sign-off run on this database (``--record``, started at the end of the
 session) showed the same misses and one more cause: 433 pins over the 0.32
 ns slew limit at SS, worst 1.272 ns at the DAT header queue's row inputs,
 so the queue's broadcast write data is also under-buffered after routing.
-Structure, crossings and equiv passed there after the configuration fixes of
-2026-12-24-port-route-3.
+It ended in SIGNOFF FAIL with 21 groups passed: structure, crossings,
+equiv, gatesim (20 of 20, with the bench's new reset start), sdc,
+exceptions, ir, power (14.44 mW), drc and lvs among them. Failed: slack,
+clocks (core_clk port skew 127.6 ps against 44.4, clock slew at the
+queue's rows), electrical, mutants (25 of 30) and rtl (2,118 registers
+differ from the RTL while equiv with the synthesized netlist passes; not
+yet read). runs/signoff.csv holds its figures.
