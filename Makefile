@@ -182,12 +182,12 @@ endef
 PLACED_VIEWS := $(P)/placed_views
 
 $(P)/abstract_place.hash: $(P)/place.hash FORCE
-	$(call update_hash,$@,$(P)/place.hash $(STAGE_SCRIPTS) flow/scripts/abstract.tcl constraints/ccm_port.func.sdc)
+	$(call update_hash,$@,$(P)/place.hash $(STAGE_SCRIPTS) flow/scripts/abstract.tcl flow/scripts/view_clock_output.py constraints/ccm_port.func.sdc)
 $(PLACED_VIEWS)/ccm_port.lef: $(P)/abstract_place.hash $(P)/3_place.odb
 	$(call port_abstract,3_place,$(PLACED_VIEWS))
 
 $(P)/abstract.hash: $(P)/final.hash FORCE
-	$(call update_hash,$@,$(P)/final.hash $(STAGE_SCRIPTS) flow/scripts/abstract.tcl constraints/ccm_port.func.sdc)
+	$(call update_hash,$@,$(P)/final.hash $(STAGE_SCRIPTS) flow/scripts/abstract.tcl flow/scripts/view_clock_output.py constraints/ccm_port.func.sdc)
 $(P)/ccm_port.lef: $(P)/abstract.hash $(P)/6_final.odb
 	$(call port_abstract,6_final,$(P))
 
@@ -196,7 +196,7 @@ $(P)/ccm_port.lef: $(P)/abstract.hash $(P)/6_final.odb
 GRT_VIEWS := $(P)/grt_views
 
 $(P)/abstract_grt.hash: $(P)/grt.hash FORCE
-	$(call update_hash,$@,$(P)/grt.hash $(STAGE_SCRIPTS) flow/scripts/abstract.tcl constraints/ccm_port.func.sdc)
+	$(call update_hash,$@,$(P)/grt.hash $(STAGE_SCRIPTS) flow/scripts/abstract.tcl flow/scripts/view_clock_output.py constraints/ccm_port.func.sdc)
 $(GRT_VIEWS)/ccm_port.lef: $(P)/abstract_grt.hash $(P)/5_1_grt.odb
 	$(call port_abstract,5_1_grt,$(GRT_VIEWS))
 

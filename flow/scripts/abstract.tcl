@@ -30,6 +30,10 @@ if {$stage eq "3_place"} {
 set corner [lindex [dict keys $corners] 0]
 write_timing_model -scene $corner -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
 
+# The forwarded clock comes out as a register's output with a negative
+# delay, which the top would take as its generated clock's latency
+exec python3 flow/scripts/view_clock_output.py $views/${level}_$view.lib tx_fclk tx_clk >@ stdout
+
 # Mean clock latency of the port registers, which the top's tree balances
 # against. The view's clock tree paths span every register, gated rows too.
 set latency [open $views/${level}_${view}_latency.tcl w]
