@@ -50,6 +50,14 @@ per-lane skew report. The Liberty views are written one corner per session
 and from constraints without a driving cell, so the chip's own drivers are
 timed once.
 
+The partition's tx_fclk output is tx_clk inverted through one gate. The view
+writer gives it a pair of register-style arcs from tx_clk, and one of their
+tables is negative (about -282 ps at the slow corner), which a parent would
+take as the generated clock's latency. The flow rewrites that pin of every
+view as one inverting combinational arc from tx_clk, whose tables are the
+two real edges (about 192 ps at the slow corner), so the transmit window is
+timed at the parent's pins as in the partition.
+
 Constraints
 -----------
 
