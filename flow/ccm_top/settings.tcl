@@ -70,6 +70,13 @@ set max_supply_layer M7
 # Share of each layer's tracks that global routing leaves free, as in the
 # partition
 set route_layer_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The top's placement still overflows M2 and M4 along the bank row and the
+# partitions' north edges. Each rip-up round of the global router took about
+# five minutes there, so a few rounds are run and the detailed router gets
+# the rest, in a bounded number of rounds.
+set grt_congestion_iterations 5
+set grt_allow_congestion 1
+set droute_end_iteration 12
 # The kit's LEFs have no antenna rules and no diode cell
 set antenna_diode ""
 set antenna_ratio_margin 20

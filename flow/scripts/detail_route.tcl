@@ -15,8 +15,9 @@ if {$antenna_diode ne ""} {
 }
 
 # Detailed route
+set end_iteration [expr {[info exists droute_end_iteration] ? $droute_end_iteration : 64}]
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/maze.log \
-    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+    -droute_end_iter $end_iteration -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build/reports/antennas_route.txt
 
 write_db $build/5_route.odb

@@ -24,7 +24,12 @@ foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
+# A level may give fewer rip-up rounds and take the overflow on to the
+# detailed router, whose rounds are shorter than the global router's
+set congestion_iterations [expr {[info exists grt_congestion_iterations] ? $grt_congestion_iterations : 50}]
+set congestion_flags [expr {[info exists grt_allow_congestion] && $grt_allow_congestion ? "-allow_congestion" : ""}]
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations $congestion_iterations \
+    -verbose {*}$congestion_flags
 
 # Repair on routed estimates. The router then reroutes only what changed.
 estimate_parasitics -global_routing
@@ -50,7 +55,7 @@ detailed_placement
 foreach inst $tree_cells {
     $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt {*}$congestion_flags
 check_placement -verbose
 
 estimate_parasitics -global_routing
