@@ -17,6 +17,15 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-25-top-placement-8
+     - ccm_top
+     - detailed placement through make on commit 78c7e65, outline 1.8:1 (586.2 x 326.7 um), 2,883 s
+     - core_clk -123.6 (mesh_out_ready into mesh_out_data, 13 levels)
+     - -44,947 (699 endpoints)
+     - not judged (ideal clocks)
+     - 160,846 on M2, 191,866 on M4 (probe without extra rounds)
+     - not routed
+     - 126,563 cells, 60.1% with partitions and SRAMs
    * - 2026-12-25-top-placement-7
      - ccm_top
      - detailed placement through make on commit e0127f9 (floorplan of placement 6), 2,440 s
