@@ -254,7 +254,8 @@ module ccm_mesh_if (
 
     logic                   out_taken;
     logic                   head_free;
-    logic                   head_load;
+    logic                   head_fill;
+    logic                   head_idle_load;
     logic                   spare_open;
     logic                   taken_seen;
     logic [1:0]             spare_class;
@@ -268,7 +269,8 @@ module ccm_mesh_if (
     always_comb begin
         out_taken = mesh_out_valid && mesh_out_ready[mesh_out_class];
         head_free = !mesh_out_valid || out_taken;
-        head_load = head_free && (spare_valid || out_push);
+        head_fill = spare_valid || out_push;
+        head_idle_load = !mesh_out_valid && head_fill;
         head_from_spare = spare_valid && (spare_class == 2'(CLASS_DAT));
         head_from_drain = !spare_valid && class_grant[CLASS_DAT];
     end
@@ -303,23 +305,58 @@ module ccm_mesh_if (
 
     // The output register follows mesh_out_ready, which arrives too late for
     // a clock gate's enable, so it is built from plain flops with a hold
-    // multiplexer.
-    always_ff @(posedge clk) begin
-        if (head_load) begin
-            mesh_out_class <= spare_valid ? spare_class : next_class;
-            mesh_out_hdr <= spare_valid ? spare_hdr : next_hdr;
-            mesh_out_data <= ({512{head_from_spare}} & spare_data) | ({512{head_from_drain}} & drain_data);
-        end
+    // multiplexer. Each group of GROUP_BITS flops keeps its own one-hot copy
+    // of the flit's class, so that its select is one AND-OR of the ready
+    // pins and no select net drives the whole register. The copies close a
+    // loop through their own select, which keeps synthesis from merging them.
+    localparam int SPARE_BITS = 2 + 96 + 512;
+    localparam int SPARE_GROUPS = 10;
+    localparam int GROUP_BITS = SPARE_BITS / SPARE_GROUPS;
+
+    logic [SPARE_BITS-1:0] head_next;
+    logic [SPARE_BITS-1:0] head_word;
+    logic [1:0]            head_class_next;
+    logic [3:0]            head_class_onehot;
+    logic [3:0]            class_copies [SPARE_GROUPS];
+
+    always_comb begin
+        head_class_next = spare_valid ? spare_class : next_class;
+        head_class_onehot = 4'(1) << head_class_next;
+        head_next[SPARE_BITS-1 -: 2] = head_class_next;
+        head_next[511+96 -: 96] = spare_valid ? spare_hdr : next_hdr;
+        head_next[511:0] = ({512{head_from_spare}} & spare_data) | ({512{head_from_drain}} & drain_data);
     end
+
+    for (genvar g = 0; g < SPARE_GROUPS; g++) begin : gen_head
+        logic [3:0]            class_copy;
+        logic [3:0]            load_taken;
+        logic                  load;
+        logic [GROUP_BITS-1:0] head_part_q;
+
+        always_comb begin
+            load_taken = class_copy & {4{head_fill}};
+            load = (|(mesh_out_ready & load_taken)) || head_idle_load;
+        end
+
+        always_ff @(posedge clk) begin
+            if (load) begin
+                class_copy <= head_class_onehot;
+                head_part_q <= head_next[g*GROUP_BITS +: GROUP_BITS];
+            end
+        end
+
+        assign head_word[g*GROUP_BITS +: GROUP_BITS] = head_part_q;
+        assign class_copies[g] = class_copy;
+    end
+
+    assign mesh_out_class = head_word[SPARE_BITS-1 -: 2];
+    assign mesh_out_hdr = head_word[511+96 -: 96];
+    assign mesh_out_data = head_word[511:0];
 
     // The spare entry loads whenever it is empty behind a full output
     // register, so its gates open on flops alone. What it takes while the
     // output register is taken is never marked valid. Its line is used only
     // for a DAT flit, so the head takes zero data for every other class.
-    localparam int SPARE_BITS = 2 + 96 + 512;
-    localparam int SPARE_GROUPS = 10;
-    localparam int GROUP_BITS = SPARE_BITS / SPARE_GROUPS;
-
     logic [SPARE_BITS-1:0] spare_next;
     logic [SPARE_BITS-1:0] spare_word;
 
@@ -566,6 +603,9 @@ module ccm_mesh_if (
             assert (cmp_done_valid == lookup_issued[2]);
             assert (!(spare_valid && !mesh_out_valid));
             assert (spare_open == (!spare_valid && mesh_out_valid));
+            for (int g = 0; g < SPARE_GROUPS; g++) begin
+                assert (!mesh_out_valid || (class_copies[g] == (4'(1) << mesh_out_class)));
+            end
             for (int p = 0; p < PORTS; p++) begin
                 assert (!(snp_accept[p] && snp_full[p] && !snp_pop[p]));
                 assert (!(rsp_accept[p] && rsp_full[p] && !rsp_pop[p]));
