@@ -904,19 +904,24 @@ from its core, since its floorplan stage prints no breakdown.
      - 4 x 20,906.4 um2 = 83,625.5 um2
    * - core
      - 123.336 x 164.430 um
-     - 584.010 x 292.140 um
+     - 584.010 x 324.540 um
    * - die (four rows of margin)
      - 125.496 x 166.590 um, 20,906 um2
-     - 586.170 x 294.300 um, 172,510 um2
+     - 586.170 x 326.700 um, 191,502 um2 (1.8:1, see below)
 
 The partition's core is sized by its target alone. The top's is not. At 2:1
 its 142,356 um2 would be 533.6 um wide, but the row of four partitions,
 their channels and the tracker column need 584.0 um, and the 2:1 outline
 then asks for 292.0 um of core height, more than the 248.4 um of the stack
-of strips, partitions, 31 um band and bank row. The band therefore grows to
-about 75 um, and the 86,987 um2 of core beside the partitions hold the
-top's cells at about 35% instead of 52%. The band's height is what the
-buses need (see Floorplan), so the top's utilization is below its target by
+of strips, partitions, 31 um band and bank row. On that outline the band was
+about 75 um, and global route of the top's placement still found too few
+horizontal tracks in the band and along the bank row (runs
+2026-12-25-top-placement-7 and 2026-12-25-top-placement-8). The outline is
+therefore 1.8:1, still about the 2:1 that the requirements ask for: core
+584.010 x 324.540 um, die 586.170 x 326.700 um (191,502 um2), a band of
+about 107 um, and the top's cells and SRAMs at about 29% of the 105,909 um2 of core
+beside the partitions instead of 52%. The band's height is what the buses
+need (see Floorplan), so the top's utilization is below its target by
 design.
 
 Clocks
