@@ -848,11 +848,12 @@ u_port1 and u_port2. Its height is the 2 um strip of top rows under the
 partitions, the partitions, a band for the four buses, the crossbar and the
 mesh interface, the bank row and a 2 um strip of top rows north of it. The
 strips hold the buffers of the PHY and mesh pins. The band is at least 31
-um, and the outline is made at least half as tall as it is wide, as the
-requirements' 2:1 asks, with all the extra height in the band. The four
-partitions' buses run east-west through it, and at 31 um their horizontal
-demand was 118% of M2 and 82% of M4 at global route while the vertical
-layers stayed three quarters free (2026-12-25-top-grt-probe).
+um, and the outline is made at least 1/1.8 as tall as it is wide, with all
+the extra height in the band. The four partitions' buses run east-west
+through it, and at 31 um their horizontal demand was 118% of M2 and 82% of
+M4 at global route while the vertical layers stayed three quarters free
+(2026-12-25-top-grt-probe). At 2:1 (a 75 um band) the horizontal overflow
+fell by a fifth, and at 1.8:1 by a third more (2026-12-25-top-placement-8).
 
 The two tracker SRAMs face each other across a 12.56 um pin channel at the
 north end of the tracker column. The eight data SRAMs stand in a row under
