@@ -459,7 +459,9 @@ module ccm_data_buffer #(
     end
 
     // A bank's read data stays on its SRAM outputs until its next read, so
-    // the bank is selected by flops one-hot
+    // the bank is selected by flops one-hot. The terms are ORed from the east
+    // end of the bank row, so that the chain ends at bank 0 beside the slots
+    // and each back-to-back SRAM pair is crossed by one 512-bit bus.
     logic [511:0]            bank_data [BANKS];
     logic [511:0]            read_data;
 
@@ -469,7 +471,7 @@ module ccm_data_buffer #(
         end
         read_data = '0;
         for (int c = 0; c < COPIES; c++) begin
-            for (int b = 0; b < BANKS; b++) begin
+            for (int b = BANKS - 1; b >= 0; b--) begin
                 read_data[64*c +: 64] = read_data[64*c +: 64] | ({64{read_bank[c][b]}} & bank_data[b][64*c +: 64]);
             end
         end
