@@ -17,6 +17,15 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-25-top-bank-row
+     - ccm_top
+     - placement experiments at density 0.60 (scratch, 4 threads): a north routing strip, and the read multiplexer ordered from bank 3
+     - core_clk -68.3 (write request into an SRAM's write data)
+     - -11,827 (743 endpoints)
+     - not judged (ideal clocks)
+     - 186,389 on M2, 193,648 on M4 (probe), against 225,916 and 238,189
+     - not routed
+     - not compared
    * - 2026-12-25-top-placement-8
      - ccm_top
      - detailed placement through make on commit 78c7e65, outline 1.8:1 (586.2 x 326.7 um), 2,883 s
