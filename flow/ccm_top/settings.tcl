@@ -77,6 +77,9 @@ set route_layer_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_congestion_iterations 5
 set grt_allow_congestion 1
 set droute_end_iteration 12
+# No ECO repair until the top routes clean: a repair round reroutes its nets
+# and, after DRT-1231, every signal net
+set eco_repair 0
 # The kit's LEFs have no antenna rules and no diode cell
 set antenna_diode ""
 set antenna_ratio_margin 20

@@ -9,6 +9,16 @@ read_db $build/5_route.odb
 load_rc
 file mkdir $build/reports
 
+# A level whose route is not clean yet goes on to the final stage as routed
+if {[info exists eco_repair] && !$eco_repair} {
+    if {![info exists ::env(ECO_STEP)]} {
+        file copy -force $build/5_route.odb $build/5_3_eco.odb
+        file mtime $build/5_3_eco.odb [clock seconds]
+        stage_done eco
+    }
+    exit
+}
+
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
