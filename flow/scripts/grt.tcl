@@ -23,6 +23,16 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# A level may route its clock nets without the tree's non-default rule. On
+# overflow the router drops the rule from eight nets a round and routes
+# again, which at the top's 252 rule nets would take about 30 rounds.
+if {[info exists route_clock_ndr] && !$route_clock_ndr} {
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
 pin_access
 # A level may give fewer rip-up rounds and take the overflow on to the
 # detailed router, whose rounds are shorter than the global router's
