@@ -78,6 +78,7 @@ set route_layer_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_congestion_iterations 5
 set grt_allow_congestion 1
 set route_clock_ndr 0
+set grt_repair 0
 set droute_end_iteration 3
 # No ECO repair until the top routes clean: a repair round reroutes its nets
 # and, after DRT-1231, every signal net

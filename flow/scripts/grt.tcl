@@ -42,30 +42,35 @@ global_route -congestion_report_file $build/reports/congestion.rpt -congestion_i
     -verbose {*}$congestion_flags
 
 # Repair on routed estimates. The router then reroutes only what changed.
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
-# The tree's cells stay where they are while the new buffers are legalized,
-# so that the incremental route leaves the clock nets alone. Moved, the
-# DAT header queue's row roots were rerouted through the full queue and
-# came out up to 120 ps late.
-set tree_cells {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|clkload|delaybuf|fclk_delay)_} [$inst getName]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend tree_cells $inst
+# A level may leave repair to its ECO stage: at the top, repair_design on
+# global-route parasitics had not finished its first tenth of the nets
+# after 18 minutes.
+if {![info exists grt_repair] || $grt_repair} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+    # The tree's cells stay where they are while the new buffers are legalized,
+    # so that the incremental route leaves the clock nets alone. Moved, the
+    # DAT header queue's row roots were rerouted through the full queue and
+    # came out up to 120 ps late.
+    set tree_cells {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|clkload|delaybuf|fclk_delay)_} [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend tree_cells $inst
+            }
         }
     }
+    global_route -start_incremental
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    foreach inst $tree_cells {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt {*}$congestion_flags
 }
-global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $tree_cells {
-    $inst setPlacementStatus PLACED
-}
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt {*}$congestion_flags
 check_placement -verbose
 
 estimate_parasitics -global_routing
