@@ -4,10 +4,9 @@
 // the two accept or retry decisions (the second on the counts after the
 // first), the free order for a completed entry, then the slack grant.
 // Retried requesters wait in per-port FIFOs with age stamps until their grant
-// has been sent. The decisions read only registered counts through cheap
-// compares; the counters take their late increments through precomputed sums.
-// The flush follows a registered copy of the link state, a cycle after the
-// ports report it.
+// has been sent. The compares that the decisions read are registers of their
+// own, updated with their counters, and the flush follows a registered copy
+// of the link state, a cycle after the ports report it.
 module ccm_reservation #(
     parameter int TRACKER_ENTRIES = 512,
     parameter int TRACKER_FLOOR = 16,
@@ -17,24 +16,26 @@ module ccm_reservation #(
     input  logic            rst_n,
     input  logic [3:0]      link_active,
 
-    // Requests decided this cycle; inactive means that the port has been
-    // flushed since the request was taken, this cycle's flush included
+    // Requests decided this cycle, of ports {pair, 0} (even side) and
+    // {pair, 1} (odd side); inactive means that the port has been flushed
+    // since the request was taken, this cycle's flush included. The pair and
+    // the resend flags come a cycle ahead.
+    input  logic            pair_next,
     input  logic            even_valid,
-    input  logic [1:0]      even_port,
-    input  logic            even_resend,
+    input  logic            even_resend_next,
     input  logic            even_inactive,
     input  logic [9:0]      even_tag,
     output logic            even_accept,
     input  logic            odd_valid,
-    input  logic [1:0]      odd_port,
-    input  logic            odd_resend,
+    input  logic            odd_resend_next,
     input  logic            odd_inactive,
     input  logic [9:0]      odd_tag,
     output logic            odd_accept,
 
-    // Entry freed by a completion, allocatable from the next cycle
-    input  logic            free_valid,
-    input  logic [1:0]      free_port,
+    // Entry freed by a completion, a cycle ahead; allocatable from the cycle
+    // after it is registered here
+    input  logic            free_valid_next,
+    input  logic [1:0]      free_port_next,
 
     // Grant answers
     output logic [3:0]      grant_ready,
@@ -78,6 +79,61 @@ module ccm_reservation #(
     logic [POINTER-1:0] wait_head [4];
     logic [POINTER-1:0] grant_head [4];
     logic [AGE-1:0] age_count;
+    logic [AGE-1:0] age_plus;
+    logic [AGE-1:0] head_age [4];
+
+    // The pair, the resend flags and the free come from the tracker a cycle
+    // ahead and are registered here, beside their loads
+    logic pair;
+    logic even_resend;
+    logic odd_resend;
+    logic [3:0] free_at;
+    logic free_valid;
+    logic [1:0] free_port;
+    logic [1:0] even_port;
+    logic [1:0] odd_port;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pair <= 1'b0;
+            free_at <= '0;
+        end else begin
+            pair <= pair_next;
+            for (int p = 0; p < 4; p++) begin
+                free_at[p] <= free_valid_next && (free_port_next == 2'(p));
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        even_resend <= even_resend_next;
+        odd_resend <= odd_resend_next;
+    end
+
+    assign free_valid = |free_at;
+    assign free_port = {free_at[3] || free_at[2], free_at[3] || free_at[1]};
+    assign even_port = {pair, 1'b0};
+    assign odd_port = {pair, 1'b1};
+
+    // Compares kept beside their counters. older[q][p] is set when the head
+    // of q is older than the head of p, and pending[p] holds the places that
+    // a flush of p releases, its waiters plus its reservations.
+    logic [3:0] used_under;
+    logic [3:0] used_at_floor;
+    logic [3:0] used_two_above;
+    logic [3:0] held_under;
+    logic [3:0] held_at_floor;
+    logic [3:0] queue_busy;
+    logic [3:0] older [4];
+    logic [3:0] pending [4];
+
+    // The slack register runs up to two below zero while last cycle's gain
+    // is pending, so the sum is compared in pieces: slack_at[k] is slack
+    // equal to -k, slack_above[k] slack above k and gain_above[k] slack_gain
+    // above k.
+    logic [2:0] slack_at;
+    logic [1:0] slack_above;
+    logic [3:0] gain_above;
 
     // Flush step, on the link state of the cycle before. The partitions'
     // link outputs arrive late and cross the die, so they reach no counter
@@ -99,56 +155,31 @@ module ccm_reservation #(
     logic any_waiter;
     logic [3:0] under;
     logic [3:0] at_floor;
-    logic [AGE-1:0] head_age [4];
     logic [3:0] oldest;
-    logic [1:0] oldest_port;
-
-    // The slack register runs up to two below zero while last cycle's gain
-    // is pending, so the sum is compared in pieces: slack_at[k] is slack
-    // equal to -k and slack_above[k] slack above k.
-    logic [2:0] slack_at;
-    logic [1:0] slack_above;
-    logic [3:0] gain_above;
-
-    always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            slack_at[k] = slack == -COUNT'(k);
-        end
-        slack_above[0] = !slack[COUNT-1] && (slack != '0);
-        slack_above[1] = !slack[COUNT-1] && (slack > COUNT'(1));
-        for (int k = 0; k < 4; k++) begin
-            gain_above[k] = slack_gain > COUNT'(k);
-        end
-    end
+    logic [3:0] oldest_first;
 
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            flushing[p] = !link_seen[p];
             waiting[p] = tail[p] - wait_head[p];
             occupancy[p] = tail[p] - grant_head[p];
-            has_waiter[p] = (tail[p] != wait_head[p]) && link_seen[p];
+            has_waiter[p] = queue_busy[p] && link_seen[p];
 
             // Dropped reservations above the floor go to the slack. With
             // held = used - reserved, used - TRACKER_FLOOR reaches reserved
             // exactly when held reaches the floor.
-            if (int'(used[p]) <= TRACKER_FLOOR) begin
+            if (used_at_floor[p]) begin
                 flush_gain[p] = '0;
-            end else if (int'(held[p]) >= TRACKER_FLOOR) begin
+            end else if (!held_under[p]) begin
                 flush_gain[p] = reserved[p];
             end else begin
                 flush_gain[p] = RESERVED'(int'(used[p]) - TRACKER_FLOOR);
             end
-            gain_any[p] = flushing[p] && (reserved[p] != '0) && (int'(used[p]) > TRACKER_FLOOR);
-            gain_many[p] = flushing[p] && (int'(reserved[p]) >= 2) && (int'(used[p]) >= TRACKER_FLOOR + 2);
+            gain_any[p] = !link_seen[p] && (reserved[p] != '0) && !used_at_floor[p];
+            gain_many[p] = !link_seen[p] && (int'(reserved[p]) >= 2) && used_two_above[p];
 
             // Floor compares on used[p] after the flush, which is held[p]
-            if (flushing[p]) begin
-                under[p] = int'(held[p]) < TRACKER_FLOOR;
-                at_floor[p] = int'(held[p]) <= TRACKER_FLOOR;
-            end else begin
-                under[p] = int'(used[p]) < TRACKER_FLOOR;
-                at_floor[p] = int'(used[p]) <= TRACKER_FLOOR;
-            end
+            under[p] = link_seen[p] ? used_under[p] : held_under[p];
+            at_floor[p] = link_seen[p] ? used_at_floor[p] : held_at_floor[p];
         end
         any_waiter = |has_waiter;
 
@@ -170,202 +201,185 @@ module ccm_reservation #(
         slack_two = slack_many || gain_two || (slack_any && gain_one);
     end
 
-    // Oldest waiting head; stamps stay within half the age range
+    // Oldest waiting head, the lowest port on a tie as a priority encoder
+    // would pick it, port 0 if there is none
     always_comb begin
-        logic [AGE-1:0] difference;
         for (int p = 0; p < 4; p++) begin
             oldest[p] = has_waiter[p];
             for (int q = 0; q < 4; q++) begin
-                difference = head_age[q] - head_age[p];
-                if (q != p && has_waiter[q] && difference[AGE-1]) begin
+                if (q != p && has_waiter[q] && older[q][p]) begin
                     oldest[p] = 1'b0;
                 end
             end
         end
-        oldest_port = 2'd0;
-        for (int p = 3; p >= 0; p--) begin
-            if (oldest[p]) begin
-                oldest_port = 2'(p);
-            end
-        end
+        oldest_first[0] = oldest[0] || !(|oldest);
+        oldest_first[1] = oldest[1] && !oldest[0];
+        oldest_first[2] = oldest[2] && !(|oldest[1:0]);
+        oldest_first[3] = oldest[3] && !(|oldest[2:0]);
     end
 
-    // Accept or retry, even side first
+    // Accept or retry, even side first. A shared accept on the even side
+    // needs one more unit of slack for the odd side. The odd side reads
+    // the even side's floor compare rather than its answer, which is the
+    // same rule because two units of slack imply one.
+    logic [3:0] even_at;
+    logic [3:0] odd_at;
+    logic shared_open;
     logic even_new;
     logic even_under;
+    logic even_taken;
+    logic even_shared;
+    logic even_queue;
     logic even_drop;
     logic odd_new;
     logic odd_under;
+    logic odd_open;
+    logic odd_taken;
+    logic odd_shared;
+    logic odd_queue;
     logic odd_drop;
-    logic even_shared_if;
-    logic [3:0] retried_inactive;
 
     always_comb begin
-        even_new = even_valid && !even_resend;
-        even_under = under[even_port];
-        even_accept = (even_valid && even_resend && !even_inactive)
-                      || (even_new && (even_under || (slack_one && !any_waiter)));
-        even_drop = even_new && !even_accept && even_inactive;
-
-        // The odd side decides on the counts after the even side: a shared
-        // accept there leaves one less, a retry there leaves a waiter
-        odd_new = odd_valid && !odd_resend;
-        odd_under = under[odd_port];
-        even_shared_if = even_new && !even_under;
-        if (even_accept) begin
-            odd_accept = (odd_valid && odd_resend && !odd_inactive)
-                         || (odd_new && (odd_under || ((even_shared_if ? slack_two : slack_one) && !any_waiter)));
-        end else begin
-            odd_accept = (odd_valid && odd_resend && !odd_inactive)
-                         || (odd_new && (odd_under || (slack_one && !any_waiter && (!even_new || even_inactive))));
-        end
-        odd_drop = odd_new && !odd_accept && odd_inactive;
-
         for (int p = 0; p < 4; p++) begin
-            retried_inactive[p] = (even_drop && (even_port == 2'(p))) || (odd_drop && (odd_port == 2'(p)));
+            even_at[p] = even_port == 2'(p);
+            odd_at[p] = odd_port == 2'(p);
+        end
+        shared_open = slack_one && !any_waiter;
+
+        even_new = even_valid && !even_resend;
+        even_under = |(even_at & under);
+        even_shared = even_new && !even_under && shared_open;
+        even_taken = (even_new && even_under) || even_shared;
+        even_accept = (even_valid && even_resend && !even_inactive) || even_taken;
+        even_queue = even_new && !even_under && !shared_open && !even_inactive;
+        even_drop = even_new && !even_under && !shared_open && even_inactive;
+
+        odd_new = odd_valid && !odd_resend;
+        odd_under = |(odd_at & under);
+        odd_open = shared_open && (!even_new || even_under || slack_two);
+        odd_shared = odd_new && !odd_under && odd_open;
+        odd_taken = (odd_new && odd_under) || odd_shared;
+        odd_accept = (odd_valid && odd_resend && !odd_inactive) || odd_taken;
+        odd_queue = odd_new && !odd_under && !odd_open && !odd_inactive;
+        odd_drop = odd_new && !odd_under && !odd_open && odd_inactive;
+    end
+
+    // Per-port results of the decisions
+    logic [3:0] new_accepted;
+    logic [3:0] resend_accepted;
+    logic [3:0] queued;
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            new_accepted[p] = (even_taken && even_at[p]) || (odd_taken && odd_at[p]);
+            resend_accepted[p] = (even_valid && even_resend && !even_inactive && even_at[p])
+                                 || (odd_valid && odd_resend && !odd_inactive && odd_at[p]);
+            queued[p] = (even_queue && even_at[p]) || (odd_queue && odd_at[p]);
         end
     end
 
     // Free order on the counts after the decisions, then the slack grant.
-    // Its outcome is worked out for all four results of the two decisions
-    // beside them and picked once they are known.
-    typedef struct packed {
-        logic [3:0] resend_accepted;
-        logic even_queue;
-        logic odd_queue;
-        logic even_shared;
-        logic odd_shared;
-        logic rule_own;
-        logic rule_oldest;
-        logic rule_slack;
-        logic slack_grant;
-        logic [1:0] grant_port;
-        logic [3:0] used_gain;
-        logic [3:0] used_loss;
-        logic [3:0] held_gain;
-        logic [3:0] reserve;
-    } outcome_t;
-
-    outcome_t outcomes [4];
-    outcome_t outcome;
+    // One reservation a cycle: a slack grant waits while the free order
+    // reserves, and the slack it would use is still there next cycle. A
+    // shared accept this cycle leaves either no waiter or no slack.
+    //
+    // The grants see a decision only as a new waiter or a shared accept on
+    // each side, so they are worked out from registers for each of the nine
+    // pairs of side results and picked once the decisions are known. Case c
+    // has even result c / 3 and odd result c % 3: 0 neither, 1 queued,
+    // 2 shared accept.
+    logic [3:0] case_own [9];
+    logic [3:0] case_granted [9];
+    logic [8:0] case_slack_grant;
+    logic [8:0] case_rule_slack;
 
     always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            logic accept_even;
-            logic accept_odd;
+        for (int c = 0; c < 9; c++) begin
+            logic [3:0] queued_at;
+            logic [3:0] shared_at;
             logic [3:0] waiter_after;
-            logic [1:0] oldest_after;
-            logic free_under;
-            logic [3:0] new_accepted;
-            logic [3:0] resend_each;
-            logic [3:0] reserve_each;
-            logic [3:0] used_gain_each;
-            logic [3:0] used_loss_each;
-            logic [3:0] held_gain_each;
-            outcome_t result;
-            accept_even = c[0];
-            accept_odd = c[1];
-            result.even_queue = even_new && !accept_even && !even_inactive;
-            result.odd_queue = odd_new && !accept_odd && !odd_inactive;
-            result.even_shared = even_new && accept_even && !even_under;
-            result.odd_shared = odd_new && accept_odd && !odd_under;
-            for (int p = 0; p < 4; p++) begin
-                new_accepted[p] = (even_new && accept_even && (even_port == 2'(p)))
-                                         || (odd_new && accept_odd && (odd_port == 2'(p)));
-                resend_each[p] = (even_resend && accept_even && (even_port == 2'(p)))
-                                 || (odd_resend && accept_odd && (odd_port == 2'(p)));
-                waiter_after[p] = has_waiter[p] || (result.even_queue && (even_port == 2'(p)))
-                                  || (result.odd_queue && (odd_port == 2'(p)));
-            end
+            logic [3:0] oldest_after;
+            logic [3:0] free_under_at;
+            logic any_after;
+            logic free_open;
+            logic slack_open;
+            logic grant_any;
+            queued_at = ((c / 3 == 1) ? even_at : 4'b0) | ((c % 3 == 1) ? odd_at : 4'b0);
+            shared_at = ((c / 3 == 2) ? even_at : 4'b0) | ((c % 3 == 2) ? odd_at : 4'b0);
+            waiter_after = has_waiter | queued_at;
+            any_after = any_waiter || (c / 3 == 1) || (c % 3 == 1);
 
             // The new waiters are younger than every head already waiting
             if (any_waiter) begin
-                oldest_after = oldest_port;
-            end else if (result.even_queue) begin
-                oldest_after = even_port;
+                oldest_after = oldest_first;
+            end else if (c / 3 == 1) begin
+                oldest_after = even_at;
             end else begin
-                oldest_after = odd_port;
+                oldest_after = odd_at;
             end
 
-            // Under its floor without a waiter the entry is kept for the port
-            free_under = new_accepted[free_port] ? under[free_port] : at_floor[free_port];
-            result.rule_own = free_valid && free_under && waiter_after[free_port];
-            result.rule_oldest = free_valid && !free_under && (|waiter_after);
-            result.rule_slack = free_valid && !free_under && !(|waiter_after);
+            // Under its floor without a waiter the entry is kept for the
+            // port. A request accepted under the floor stays at or under it,
+            // so only a shared accept moves the port above.
+            free_under_at = at_floor & ~shared_at;
+            case_own[c] = free_at & free_under_at & waiter_after;
+            free_open = |(free_at & ~free_under_at);
+            slack_open = slack_one && (c / 3 != 2) && (c % 3 != 2);
 
-            // One reservation a cycle: a slack grant waits while the free
-            // order reserves, and the slack it would use is still there next
-            // cycle. A shared accept this cycle leaves either no waiter or no
-            // slack.
-            result.slack_grant = !result.rule_own && !result.rule_oldest && (|waiter_after) && slack_one
-                                 && !result.even_shared && !result.odd_shared;
-            result.grant_port = result.rule_own ? free_port : oldest_after;
-
-            // The per-port members are built as plain vectors and assigned
-            // whole, because Icarus cannot take a variable bit select of a
-            // struct member
-            for (int p = 0; p < 4; p++) begin
-                reserve_each[p] = (result.rule_own || result.rule_oldest || result.slack_grant)
-                                  && (result.grant_port == 2'(p));
-                used_gain_each[p] = new_accepted[p]
-                                    || ((result.rule_oldest || result.slack_grant) && (result.grant_port == 2'(p)));
-                used_loss_each[p] = free_valid && (free_port == 2'(p)) && !result.rule_own;
-                held_gain_each[p] = new_accepted[p] || resend_each[p];
-            end
-            result.resend_accepted = resend_each;
-            result.reserve = reserve_each;
-            result.used_gain = used_gain_each;
-            result.used_loss = used_loss_each;
-            result.held_gain = held_gain_each;
-            outcomes[c] = result;
+            // Grant to the oldest waiter, by the free order or from the
+            // slack, written as one sum of the free cases
+            grant_any = any_after && ((|(free_at & (~free_under_at | (~waiter_after & {4{slack_open}}))))
+                                      || (!free_valid && slack_open));
+            case_granted[c] = {4{grant_any}} & oldest_after;
+            case_slack_grant[c] = !(|case_own[c]) && !free_open && any_after && slack_open;
+            case_rule_slack[c] = free_open && !any_after;
         end
-        outcome = outcomes[{odd_accept, even_accept}];
     end
 
-    logic even_queue;
-    logic odd_queue;
-    logic even_shared;
-    logic odd_shared;
+    logic [2:0] even_result;
+    logic [2:0] odd_result;
+    logic [3:0] own_rule;
+    logic [3:0] granted;
     logic rule_own;
-    logic rule_oldest;
     logic rule_slack;
     logic slack_grant;
-    logic grant_valid;
-    logic [1:0] grant_port;
-    logic [3:0] resend_accepted;
+    logic [3:0] reserve;
     logic [3:0] used_gain;
     logic [3:0] used_loss;
     logic [3:0] held_gain;
     logic [3:0] held_loss;
-    logic [3:0] reserve;
 
     always_comb begin
-        even_queue = outcome.even_queue;
-        odd_queue = outcome.odd_queue;
-        even_shared = outcome.even_shared;
-        odd_shared = outcome.odd_shared;
-        rule_own = outcome.rule_own;
-        rule_oldest = outcome.rule_oldest;
-        rule_slack = outcome.rule_slack;
-        slack_grant = outcome.slack_grant;
-        grant_valid = rule_own || rule_oldest || slack_grant;
-        grant_port = outcome.grant_port;
-        resend_accepted = outcome.resend_accepted;
-        used_gain = outcome.used_gain;
-        used_loss = outcome.used_loss;
-        held_gain = outcome.held_gain;
-        reserve = outcome.reserve;
+        even_result = {even_shared, even_queue, !even_shared && !even_queue};
+        odd_result = {odd_shared, odd_queue, !odd_shared && !odd_queue};
+        own_rule = '0;
+        granted = '0;
+        slack_grant = 1'b0;
+        rule_slack = 1'b0;
+        for (int c = 0; c < 9; c++) begin
+            if (even_result[c / 3] && odd_result[c % 3]) begin
+                own_rule = own_rule | case_own[c];
+                granted = granted | case_granted[c];
+                slack_grant = slack_grant || case_slack_grant[c];
+                rule_slack = rule_slack || case_rule_slack[c];
+            end
+        end
+        rule_own = |own_rule;
         for (int p = 0; p < 4; p++) begin
-            held_loss[p] = free_valid && (free_port == 2'(p));
+            reserve[p] = own_rule[p] || granted[p];
+            used_gain[p] = new_accepted[p] || granted[p];
+            used_loss[p] = free_at[p] && !own_rule[p];
+            held_gain[p] = new_accepted[p] || resend_accepted[p];
+            held_loss[p] = free_at[p];
         end
     end
 
     // Places released; the flushed share does not wait for the decisions
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            places_flushed[p] = flushing[p] ? (4'(waiting[p]) + 4'(reserved[p])) : 4'd0;
+            places_flushed[p] = flushing[p] ? pending[p] : 4'd0;
+            places_retried[p] = (even_drop && even_at[p]) || (odd_drop && odd_at[p]);
         end
-        places_retried = retried_inactive;
     end
 
     // Grant answers. The tracker sends none while the link is down, but a
@@ -396,61 +410,186 @@ module ccm_reservation #(
         end
     endfunction
 
+    function automatic logic [3:0] plus_small(input logic [3:0] value);
+        for (int i = 0; i < 4; i++) begin
+            plus_small[i] = value[i] ^ ((i == 0) || (&(value | ~((4'd1 << i) - 4'd1))));
+        end
+    endfunction
+
+    function automatic logic [3:0] minus_small(input logic [3:0] value);
+        for (int i = 0; i < 4; i++) begin
+            minus_small[i] = value[i] ^ ((i == 0) || !(|(value & ((4'd1 << i) - 4'd1))));
+        end
+    endfunction
+
+    // Slack compares of one value, {above 1, above 0, at -2, at -1, at 0}
+    function automatic logic [4:0] slack_flags(input logic [COUNT-1:0] value);
+        slack_flags[0] = !(|value);
+        slack_flags[1] = &value;
+        slack_flags[2] = (&value[COUNT-1:1]) && !value[0];
+        slack_flags[3] = !value[COUNT-1] && (|value[COUNT-2:0]);
+        slack_flags[4] = !value[COUNT-1] && (|value[COUNT-2:1]);
+    endfunction
+
+    // Floor compares of one value, {at least two above, at or under, under}
+    function automatic logic [2:0] floor_flags(input logic [COUNT-1:0] value);
+        floor_flags[0] = int'(value) < TRACKER_FLOOR;
+        floor_flags[1] = int'(value) <= TRACKER_FLOOR;
+        floor_flags[2] = int'(value) >= TRACKER_FLOOR + 2;
+    endfunction
+
+    // Counters take their next value and its compares from candidates formed
+    // from registers, picked by one-hot terms of the decisions. The picks
+    // are written as AND-OR rather than as multiplexers, because synthesis
+    // moves a compare or an adder that several multiplexer inputs share
+    // behind the multiplexer, after the late select.
     logic [COUNT-1:0] slack_base;
-    logic [COUNT-1:0] slack_next;
-    logic [COUNT-1:0] gain_next;
-    logic [1:0] slack_down;
+    logic [COUNT-1:0] slack_up;
     logic [COUNT-1:0] slack_minus;
+    logic [COUNT-1:0] slack_minus_two;
+    logic [COUNT-1:0] slack_half_minus;
+    logic [COUNT-1:0] free_half_minus;
+    logic [COUNT-1:0] slack_next;
+    logic [4:0] slack_flags_next;
+    logic [COUNT-1:0] gain_next;
+    logic [4:0] gain_small;
+    logic [3:0] gain_above_next;
+    logic [1:0] slack_down;
+    logic [COUNT-1:0] free_next;
     logic [COUNT-1:0] used_plus [4];
     logic [COUNT-1:0] used_minus [4];
     logic [COUNT-1:0] held_plus [4];
     logic [COUNT-1:0] held_minus [4];
     logic [COUNT-1:0] used_next [4];
     logic [COUNT-1:0] held_next [4];
+    logic [2:0] used_flags_next [4];
+    logic [2:0] held_flags_next [4];
+    logic [RESERVED-1:0] reserved_next [4];
+    logic [3:0] pending_next [4];
+    logic [3:0] queue_busy_next;
+
+    logic [3:0] slack_pick;
+    logic [3:0] free_pick;
+    logic [5:0] used_pick [4];
+    logic [2:0] held_pick [4];
+    logic [2:0] reserved_pick [4];
+    logic [2:0] pending_pick [4];
+    logic [2:0] busy_pick [4];
 
     always_comb begin
         slack_base = slack + slack_gain;
+        slack_up = plus_one(slack_base);
         slack_minus = minus_one(slack_base);
-        slack_down = 2'(even_shared) + 2'(odd_shared) + 2'(slack_grant);
-        case ({rule_slack, slack_down})
-            3'b100: slack_next = plus_one(slack_base);
-            3'b000,
-            3'b101: slack_next = slack_base;
-            3'b001,
-            3'b110: slack_next = slack_minus;
-            default: slack_next = minus_one(slack_minus);
-        endcase
+        slack_half_minus = minus_one({1'b0, slack_base[COUNT-1:1]});
+        slack_minus_two = {slack_half_minus[COUNT-2:0], slack_base[0]};
 
+        // Slack steps: up one, unchanged, down one, down two
+        slack_down = 2'(even_shared) + 2'(odd_shared) + 2'(slack_grant);
+        slack_pick[0] = rule_slack && (slack_down == 2'd0);
+        slack_pick[1] = rule_slack ? (slack_down == 2'd1) : (slack_down == 2'd0);
+        slack_pick[2] = rule_slack ? (slack_down == 2'd2) : (slack_down == 2'd1);
+        slack_pick[3] = rule_slack ? (slack_down == 2'd3) : (slack_down >= 2'd2);
+        slack_next = ({COUNT{slack_pick[0]}} & slack_up) | ({COUNT{slack_pick[1]}} & slack_base)
+                     | ({COUNT{slack_pick[2]}} & slack_minus) | ({COUNT{slack_pick[3]}} & slack_minus_two);
+        slack_flags_next = ({5{slack_pick[0]}} & slack_flags(slack_up))
+                           | ({5{slack_pick[1]}} & slack_flags(slack_base))
+                           | ({5{slack_pick[2]}} & slack_flags(slack_minus))
+                           | ({5{slack_pick[3]}} & slack_flags(slack_minus_two));
+
+        // Only the gain up to four matters to the compares, so each port's
+        // share is cut to four before the sum
         gain_next = '0;
+        gain_small = '0;
         for (int p = 0; p < 4; p++) begin
             if (flushing[p]) begin
                 gain_next = gain_next + COUNT'(flush_gain[p]);
+                gain_small = gain_small + ((flush_gain[p] > 4'd4) ? 5'd4 : 5'(flush_gain[p]));
             end
         end
+        for (int k = 0; k < 4; k++) begin
+            gain_above_next[k] = gain_small > 5'(k);
+        end
+
+        // Free entries: up one, unchanged, down one, down two
+        free_half_minus = minus_one({1'b0, free_count[COUNT-1:1]});
+        free_pick[0] = free_valid && !even_accept && !odd_accept;
+        free_pick[1] = free_valid ? (even_accept != odd_accept) : (!even_accept && !odd_accept);
+        free_pick[2] = free_valid ? (even_accept && odd_accept) : (even_accept != odd_accept);
+        free_pick[3] = !free_valid && even_accept && odd_accept;
+        free_next = ({COUNT{free_pick[0]}} & plus_one(free_count)) | ({COUNT{free_pick[1]}} & free_count)
+                    | ({COUNT{free_pick[2]}} & minus_one(free_count))
+                    | ({COUNT{free_pick[3]}} & {free_half_minus[COUNT-2:0], free_count[0]});
 
         for (int p = 0; p < 4; p++) begin
+            logic used_up;
+            logic used_down;
+            logic used_same;
+            logic held_up;
+            logic held_down;
             used_plus[p] = plus_one(used[p]);
             used_minus[p] = minus_one(used[p]);
             held_plus[p] = plus_one(held[p]);
             held_minus[p] = minus_one(held[p]);
-            case ({used_gain[p], used_loss[p]})
-                2'b10: used_next[p] = flushing[p] ? held_plus[p] : used_plus[p];
-                2'b01: used_next[p] = flushing[p] ? held_minus[p] : used_minus[p];
-                default: used_next[p] = flushing[p] ? held[p] : used[p];
-            endcase
-            case ({held_gain[p], held_loss[p]})
-                2'b10: held_next[p] = held_plus[p];
-                2'b01: held_next[p] = held_minus[p];
-                default: held_next[p] = held[p];
-            endcase
+
+            // used[p]: up, down or unchanged, on held[p] after a flush
+            used_up = used_gain[p] && !used_loss[p];
+            used_down = used_loss[p] && !used_gain[p];
+            used_same = used_gain[p] == used_loss[p];
+            used_pick[p] = {used_same && flushing[p], used_same && !flushing[p], used_down && flushing[p],
+                            used_down && !flushing[p], used_up && flushing[p], used_up && !flushing[p]};
+            used_next[p] = ({COUNT{used_pick[p][0]}} & used_plus[p]) | ({COUNT{used_pick[p][1]}} & held_plus[p])
+                           | ({COUNT{used_pick[p][2]}} & used_minus[p]) | ({COUNT{used_pick[p][3]}} & held_minus[p])
+                           | ({COUNT{used_pick[p][4]}} & used[p]) | ({COUNT{used_pick[p][5]}} & held[p]);
+            used_flags_next[p] = ({3{used_pick[p][0]}} & floor_flags(used_plus[p]))
+                                 | ({3{used_pick[p][1]}} & floor_flags(held_plus[p]))
+                                 | ({3{used_pick[p][2]}} & floor_flags(used_minus[p]))
+                                 | ({3{used_pick[p][3]}} & floor_flags(held_minus[p]))
+                                 | ({3{used_pick[p][4]}} & {used_two_above[p], used_at_floor[p], used_under[p]})
+                                 | ({3{used_pick[p][5]}} & floor_flags(held[p]));
+
+            // held[p]: up, down or unchanged
+            held_up = held_gain[p] && !held_loss[p];
+            held_down = held_loss[p] && !held_gain[p];
+            held_pick[p] = {held_gain[p] == held_loss[p], held_down, held_up};
+            held_next[p] = ({COUNT{held_pick[p][0]}} & held_plus[p]) | ({COUNT{held_pick[p][1]}} & held_minus[p])
+                           | ({COUNT{held_pick[p][2]}} & held[p]);
+            held_flags_next[p] = ({3{held_pick[p][0]}} & floor_flags(held_plus[p]))
+                                 | ({3{held_pick[p][1]}} & floor_flags(held_minus[p]))
+                                 | ({3{held_pick[p][2]}} & {1'b0, held_at_floor[p], held_under[p]});
+
+            // Waiters and reservations move together: a grant takes a
+            // waiter and adds a reservation, so only queueing and resends
+            // change their sum. A flush clears them all.
+            reserved_pick[p] = {!flushing[p] && (reserve[p] == resend_accepted[p]),
+                                !flushing[p] && resend_accepted[p] && !reserve[p],
+                                !flushing[p] && reserve[p] && !resend_accepted[p]};
+            reserved_next[p] = RESERVED'(({4{reserved_pick[p][0]}} & plus_small(4'(reserved[p])))
+                                         | ({4{reserved_pick[p][1]}} & minus_small(4'(reserved[p])))
+                                         | ({4{reserved_pick[p][2]}} & 4'(reserved[p])));
+            pending_pick[p] = {!flushing[p] && (queued[p] == resend_accepted[p]),
+                               !flushing[p] && resend_accepted[p] && !queued[p],
+                               !flushing[p] && queued[p] && !resend_accepted[p]};
+            pending_next[p] = ({4{pending_pick[p][0]}} & plus_small(pending[p]))
+                              | ({4{pending_pick[p][1]}} & minus_small(pending[p]))
+                              | ({4{pending_pick[p][2]}} & pending[p]);
+            busy_pick[p] = {!flushing[p] && (queued[p] == reserve[p]),
+                            !flushing[p] && reserve[p] && !queued[p],
+                            !flushing[p] && queued[p] && !reserve[p]};
+            queue_busy_next[p] = (busy_pick[p][0] && !(&waiting[p]))
+                                 || (busy_pick[p][1] && (waiting[p] != POINTER'(1)))
+                                 || (busy_pick[p][2] && (|waiting[p]));
         end
     end
 
+    // flushing is link_seen inverted, a second copy that serves the
+    // counters while link_seen serves the decisions
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             link_seen <= '0;
+            flushing <= '1;
         end else begin
             link_seen <= link_active;
+            flushing <= ~link_active;
         end
     end
 
@@ -459,23 +598,39 @@ module ccm_reservation #(
             free_count <= COUNT'(TRACKER_ENTRIES);
             slack <= COUNT'(INITIAL_SLACK);
             slack_gain <= '0;
+            slack_at <= {2'b00, INITIAL_SLACK == 0};
+            slack_above <= {INITIAL_SLACK > 1, INITIAL_SLACK > 0};
+            gain_above <= '0;
+            used_under <= '1;
+            used_at_floor <= '1;
+            used_two_above <= '0;
+            held_under <= '1;
+            held_at_floor <= '1;
+            queue_busy <= '0;
             for (int p = 0; p < 4; p++) begin
                 used[p] <= '0;
                 held[p] <= '0;
                 reserved[p] <= '0;
+                pending[p] <= '0;
             end
         end else begin
-            free_count <= free_count + COUNT'(free_valid) - COUNT'(even_accept) - COUNT'(odd_accept);
+            free_count <= free_next;
             slack <= slack_next;
             slack_gain <= gain_next;
+            slack_at <= slack_flags_next[2:0];
+            slack_above <= slack_flags_next[4:3];
+            gain_above <= gain_above_next;
+            queue_busy <= queue_busy_next;
             for (int p = 0; p < 4; p++) begin
                 used[p] <= used_next[p];
                 held[p] <= held_next[p];
-                if (flushing[p]) begin
-                    reserved[p] <= '0;
-                end else begin
-                    reserved[p] <= reserved[p] - RESERVED'(resend_accepted[p]) + RESERVED'(reserve[p]);
-                end
+                reserved[p] <= reserved_next[p];
+                pending[p] <= pending_next[p];
+                used_under[p] <= used_flags_next[p][0];
+                used_at_floor[p] <= used_flags_next[p][1];
+                used_two_above[p] <= used_flags_next[p][2];
+                held_under[p] <= held_flags_next[p][0];
+                held_at_floor[p] <= held_flags_next[p][1];
             end
         end
     end
@@ -490,16 +645,20 @@ module ccm_reservation #(
             end
             age_count <= '0;
         end else begin
-            age_count <= age_count + AGE'(even_queue) + AGE'(odd_queue);
+            if (even_queue && odd_queue) begin
+                age_count <= age_count + AGE'(2);
+            end else if (even_queue || odd_queue) begin
+                age_count <= age_plus;
+            end
             for (int p = 0; p < 4; p++) begin
                 if (flushing[p]) begin
                     wait_head[p] <= tail[p];
                     grant_head[p] <= tail[p];
                 end else begin
-                    if ((even_queue && (even_port == 2'(p))) || (odd_queue && (odd_port == 2'(p)))) begin
+                    if (queued[p]) begin
                         tail[p] <= tail[p] + POINTER'(1);
                     end
-                    if (grant_valid && (grant_port == 2'(p))) begin
+                    if (reserve[p]) begin
                         wait_head[p] <= wait_head[p] + POINTER'(1);
                     end
                     if (grant_taken[p]) begin
@@ -510,22 +669,75 @@ module ccm_reservation #(
         end
     end
 
-    // Age stamp of each waiting head, kept in a register so the age
-    // compares start the cycle without a FIFO read
+    // Age stamp of each waiting head, and the age order of the heads.
+    // A head comes from the port's FIFO when the one before it is reserved,
+    // else it is a new stamp or stays. Only a head that changes needs an age
+    // compare, against the next head of each other port.
+    localparam logic [AGE-1:0] HALF = AGE'(1 << (AGE - 1));
+
+    // Order of a stamp (count, or count + 1) and an age, as the sign of
+    // their difference: {age older than count + 1, age older than count,
+    // count + 1 older than age, count older than age}
+    function automatic logic [3:0] stamp_order(input logic [AGE-1:0] count, input logic [AGE-1:0] age);
+        logic [AGE-1:0] gap;
+        gap = count - age;
+        stamp_order[0] = gap[AGE-1];
+        stamp_order[1] = gap[AGE-1] ? (gap != '1) : (gap == HALF - AGE'(1));
+        stamp_order[2] = gap[AGE-1] ? (gap == HALF) : (gap != '0);
+        stamp_order[3] = !gap[AGE-1];
+    endfunction
+
     logic [AGE-1:0] head_age_next [4];
+    logic [AGE-1:0] second_age [4];
+    logic [3:0] from_fifo;
+    logic [3:0] stamped;
+    logic [3:0] stamp_later;
+    logic [3:0] head_order [4];
+    logic [3:0] older_next [4];
 
     always_comb begin
+        age_plus = age_count + AGE'(1);
         for (int p = 0; p < 4; p++) begin
             logic [AGE-1:0] stamp;
             logic [POINTER-1:0] second;
-            stamp = (odd_queue && (odd_port == 2'(p))) ? (age_count + AGE'(even_queue)) : age_count;
+            stamp_later[p] = odd_queue && odd_at[p] && even_queue;
+            stamp = stamp_later[p] ? age_plus : age_count;
             second = wait_head[p] + POINTER'(1);
+            second_age[p] = retry_age[p][second[INDEX-1:0]];
             if (reserve[p]) begin
-                head_age_next[p] = (second == tail[p]) ? stamp : retry_age[p][second[INDEX-1:0]];
-            end else if (wait_head[p] == tail[p]) begin
-                head_age_next[p] = stamp;
+                from_fifo[p] = second != tail[p];
+                stamped[p] = second == tail[p];
             end else begin
-                head_age_next[p] = head_age[p];
+                from_fifo[p] = 1'b0;
+                stamped[p] = wait_head[p] == tail[p];
+            end
+            head_age_next[p] = ({AGE{stamped[p]}} & stamp) | ({AGE{from_fifo[p]}} & second_age[p])
+                               | ({AGE{!stamped[p] && !from_fifo[p]}} & head_age[p]);
+            head_order[p] = ({4{from_fifo[p]}} & stamp_order(age_count, second_age[p]))
+                            | ({4{!from_fifo[p]}} & stamp_order(age_count, head_age[p]));
+        end
+
+        for (int q = 0; q < 4; q++) begin
+            for (int p = 0; p < 4; p++) begin
+                logic [AGE-1:0] ahead;
+                logic [AGE-1:0] behind;
+                ahead = second_age[q] - head_age[p];
+                behind = second_age[p] - head_age[q];
+                if (q == p) begin
+                    older_next[q][p] = 1'b0;
+                end else if (stamped[q] && stamped[p]) begin
+                    older_next[q][p] = !stamp_later[q] && stamp_later[p];
+                end else if (stamped[q]) begin
+                    older_next[q][p] = stamp_later[q] ? head_order[p][1] : head_order[p][0];
+                end else if (stamped[p]) begin
+                    older_next[q][p] = stamp_later[p] ? head_order[q][3] : head_order[q][2];
+                end else if (from_fifo[q]) begin
+                    older_next[q][p] = ahead[AGE-1];
+                end else if (from_fifo[p]) begin
+                    older_next[q][p] = behind[AGE-1] ? (behind == HALF) : (behind != '0);
+                end else begin
+                    older_next[q][p] = older[q][p];
+                end
             end
         end
     end
@@ -533,6 +745,18 @@ module ccm_reservation #(
     always_ff @(posedge clk) begin
         for (int p = 0; p < 4; p++) begin
             head_age[p] <= head_age_next[p];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int p = 0; p < 4; p++) begin
+                older[p] <= '0;
+            end
+        end else begin
+            for (int p = 0; p < 4; p++) begin
+                older[p] <= older_next[p];
+            end
         end
     end
 
@@ -544,7 +768,7 @@ module ccm_reservation #(
         end
         if (odd_queue) begin
             retry_tag[odd_port][tail[odd_port][INDEX-1:0]] <= odd_tag;
-            retry_age[odd_port][tail[odd_port][INDEX-1:0]] <= age_count + AGE'(even_queue);
+            retry_age[odd_port][tail[odd_port][INDEX-1:0]] <= even_queue ? age_plus : age_count;
         end
     end
 
@@ -588,6 +812,32 @@ module ccm_reservation #(
                 end
             end
 
+            // The kept compares match their counters
+            for (int k = 0; k < 3; k++) begin
+                assert (slack_at[k] == (slack == -COUNT'(k)));
+            end
+            assert (slack_above[0] == (!slack[COUNT-1] && (slack != '0)));
+            assert (slack_above[1] == (!slack[COUNT-1] && (slack > COUNT'(1))));
+            for (int k = 0; k < 4; k++) begin
+                assert (gain_above[k] == (slack_gain > COUNT'(k)));
+            end
+            for (int p = 0; p < 4; p++) begin
+                assert (used_under[p] == (int'(used[p]) < TRACKER_FLOOR));
+                assert (used_at_floor[p] == (int'(used[p]) <= TRACKER_FLOOR));
+                assert (used_two_above[p] == (int'(used[p]) >= TRACKER_FLOOR + 2));
+                assert (held_under[p] == (int'(held[p]) < TRACKER_FLOOR));
+                assert (held_at_floor[p] == (int'(held[p]) <= TRACKER_FLOOR));
+                assert (queue_busy[p] == (tail[p] != wait_head[p]));
+                assert (pending[p] == 4'(waiting[p]) + 4'(reserved[p]));
+                for (int q = 0; q < 4; q++) begin
+                    logic [AGE-1:0] difference;
+                    difference = head_age[q] - head_age[p];
+                    if (q != p && has_waiter[q] && has_waiter[p]) begin
+                        assert (older[q][p] == difference[AGE-1]);
+                    end
+                end
+            end
+
             // A resend on an active link always has its reservation
             if (even_valid && even_resend && !even_inactive) begin
                 assert (reserved[even_port] != '0);
@@ -601,7 +851,9 @@ module ccm_reservation #(
             if (odd_queue) begin
                 assert (int'(occupancy[odd_port]) < DEPTH);
             end
-            assert (!(even_valid && odd_valid && (even_port == odd_port)));
+            assert ($onehot0(free_at));
+            assert (flushing == ~link_seen);
+            assert (!rule_own || at_floor[free_port]);
         end
     end
 

@@ -185,7 +185,7 @@ module ccm_tracker #(
     // requests are loaded here and no decision waits on a port mux. Side 0
     // serves ports 0 and 2, side 1 ports 1 and 3.
     logic [1:0] side_valid;
-    logic [1:0] side_resend;
+    logic [1:0] side_resend_next;
     logic [1:0] side_flushed;
     logic side_first;
     logic [SLOT_BITS-1:0] side_slot [2];
@@ -194,6 +194,12 @@ module ccm_tracker #(
     // in_valid_next of the next pair, written out so that up_req_valid
     // meets only the last gate, with the reset in the register terms
     logic [1:0] side_valid_next;
+
+    always_comb begin
+        for (int d = 0; d < 2; d++) begin
+            side_resend_next[d] = in_resend_next[{!phase, d[0]}];
+        end
+    end
 
     always_comb begin
         for (int d = 0; d < 2; d++) begin
@@ -210,7 +216,8 @@ module ccm_tracker #(
     end
 
     // side_first is the phase inverted, a copy with few loads that names
-    // the ports decided now
+    // the ports decided now. The reservation unit keeps its own copies of
+    // the pair and the resend flags.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             side_first <= 1'b1;
@@ -221,7 +228,6 @@ module ccm_tracker #(
 
     always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
-            side_resend[d] <= in_resend_next[{!phase, d[0]}];
             side_flushed[d] <= in_flushed_next[{!phase, d[0]}];
             side_slot[d] <= in_slot_next[{!phase, d[0]}];
             side_tag[d] <= in_tag_next[{!phase, d[0]}];
@@ -252,8 +258,8 @@ module ccm_tracker #(
 
     // Reservation unit
 
-    logic free_valid;
-    logic [1:0] free_port;
+    logic free_valid_next;
+    logic [1:0] free_port_next;
     logic [3:0] grant_ready;
     logic [3:0][9:0] grant_tag;
     logic [3:0] grant_taken;
@@ -265,31 +271,30 @@ module ccm_tracker #(
         .TRACKER_FLOOR  (TRACKER_FLOOR),
         .REQ_CREDITS    (REQ_CREDITS)
     ) u_reservation (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .link_active   (up_link_active),
-        .even_valid    (side_valid[0]),
-        .even_port     (even_port),
-        .even_resend   (side_resend[0]),
-        .even_inactive (even_inactive),
-        .even_tag      (side_tag[0]),
-        .even_accept   (even_accept),
-        .odd_valid     (side_valid[1]),
-        .odd_port      (odd_port),
-        .odd_resend    (side_resend[1]),
-        .odd_inactive  (odd_inactive),
-        .odd_tag       (side_tag[1]),
-        .odd_accept    (odd_accept),
-        .free_valid    (free_valid),
-        .free_port     (free_port),
-        .grant_ready   (grant_ready),
-        .grant_tag     (grant_tag),
-        .grant_taken   (grant_taken),
-        .places_flushed(places_flushed),
-        .places_retried(places_retried),
-        .free_entries  (tracker_free),
-        .retry_waiting (retry_waiting),
-        .reservations  (reservations)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .link_active     (up_link_active),
+        .pair_next       (!phase),
+        .even_valid      (side_valid[0]),
+        .even_resend_next(side_resend_next[0]),
+        .even_inactive   (even_inactive),
+        .even_tag        (side_tag[0]),
+        .even_accept     (even_accept),
+        .odd_valid       (side_valid[1]),
+        .odd_resend_next (side_resend_next[1]),
+        .odd_inactive    (odd_inactive),
+        .odd_tag         (side_tag[1]),
+        .odd_accept      (odd_accept),
+        .free_valid_next (free_valid_next),
+        .free_port_next  (free_port_next),
+        .grant_ready     (grant_ready),
+        .grant_tag       (grant_tag),
+        .grant_taken     (grant_taken),
+        .places_flushed  (places_flushed),
+        .places_retried  (places_retried),
+        .free_entries    (tracker_free),
+        .retry_waiting   (retry_waiting),
+        .reservations    (reservations)
     );
 
     // Decision stage and answers
@@ -834,7 +839,6 @@ module ccm_tracker #(
     logic lookup_ok;
     logic [55:0] found_fields;
     logic [1:0] found_port;
-    logic [1:0] free_stage_port;
     logic [3:0] link_down;
     logic [3:0] link_was_down;
 
@@ -875,11 +879,10 @@ module ccm_tracker #(
         cmp_done_drop <= !found_ok || found_orphan || !up_link_active[found_port]
                          || link_down[found_port] || link_was_down[found_port];
         free_stage_entry <= found_entry;
-        free_stage_port <= found_port;
     end
 
-    assign free_valid = free_stage_valid;
-    assign free_port = free_stage_port;
+    assign free_valid_next = release_entry;
+    assign free_port_next = found_port;
 
     // Entry state
 
@@ -917,14 +920,22 @@ module ccm_tracker #(
         .waiting_rows    (waiting_rows)
     );
 
-    // Released places; the late single places are summed first
-    logic [1:0] places_single [4];
+    // Released places. A retry of an inactive port comes from the decision
+    // and is late, so it only picks between the sum of the others and that
+    // sum plus one, written bit by bit to keep synthesis from folding the
+    // increment back into the adder.
+    logic [1:0] places_written [4];
+    logic [3:0] places_base [4];
+    logic [3:0] places_base_plus [4];
 
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            places_single[p] = 2'(places_retried[p])
-                               + 2'(write_issue[0] && head_port_onehot[0][p])
-                               + 2'(write_issue[1] && head_port_onehot[1][p]);
+            places_written[p] = 2'(write_issue[0] && head_port_onehot[0][p])
+                                + 2'(write_issue[1] && head_port_onehot[1][p]);
+            places_base[p] = places_flushed[p] + 4'(places_written[p]);
+            for (int i = 0; i < 4; i++) begin
+                places_base_plus[p][i] = places_base[p][i] ^ ((i == 0) || (&(places_base[p] | ~((4'd1 << i) - 4'd1))));
+            end
         end
     end
 
@@ -933,7 +944,7 @@ module ccm_tracker #(
             down_req_free <= '0;
         end else begin
             for (int p = 0; p < 4; p++) begin
-                down_req_free[p] <= places_flushed[p] + 4'(places_single[p]);
+                down_req_free[p] <= places_retried[p] ? places_base_plus[p] : places_base[p];
             end
         end
     end
