@@ -17,6 +17,24 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-25-top-placement-9
+     - ccm_top
+     - placement and clock tree of the RTL of 9d750b8 at placement 8's settings (scratch, 4 threads)
+     - core_clk -50.9 placed; -42.9 after the tree (SNP header into the mesh-out spare entry)
+     - -4,092 placed (223 endpoints); -3,525 after the tree (352)
+     - -51.2 fast after the tree (704 endpoints, gated-clock flops into the mesh-out register)
+     - 134,247 on M2, 147,543 on M4 (probe)
+     - not routed
+     - 125,651 cells, 60.0%
+   * - 2026-12-25-top-cts-4
+     - ccm_top
+     - clock tree and repair on placement 8 through make, 1,673 s
+     - core_clk -129.9 (write request into SRAM write data)
+     - -118,491 (2,096 endpoints)
+     - -20.5 fast (489 endpoints); 6,216 hold buffers
+     - not routed at this stage
+     - not routed
+     - not compared
    * - 2026-12-25-top-bank-row
      - ccm_top
      - placement experiments at density 0.60 (scratch, 4 threads): a north routing strip, and the read multiplexer ordered from bank 3
