@@ -8,14 +8,15 @@ socket's mesh completes them, buffers incoming data lines until the mesh
 takes them, and keeps the credits on every link and toward the mesh. The link
 partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 
-![ccm_top after placement (2026-12-25-top-placement-5), partitions and SRAMs in grey](runs/ccm_top_placed.png)
+![ccm_top after placement (2026-12-25-top-placement-8), partitions and SRAMs in grey](runs/ccm_top_placed.png)
 
 The design is **not signed off**. The partition `ccm_port` is routed to
 GDS and signed off: its sign-off run of 2026-12-25-port-route-7 ends in
-SIGNOFF PASS (26 groups). The top is placed on a 2:1 outline and has a clock tree
-(2026-12-25-top-cts-3), at -317 ps of setup at the slow corner, and is not
-routed. The RTL is not frozen. What is open is listed under *Status* and in
-signoff/pending.
+SIGNOFF PASS (26 groups). The top is placed on a 1.8:1 outline and has a
+clock tree (2026-12-25-top-cts-4, -129.9 ps of setup at the slow corner on
+the RTL before this session's changes). Its first detailed route, without
+timing repair, is described in runs/README.rst. The RTL is not frozen. What
+is open is listed under *Status* and in signoff/pending.
 
 ## Targets and results
 
@@ -27,15 +28,17 @@ Figures name the run that made them (runs/README.rst).
 | ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,453 | 2026-12-23-ci-flow |
 | ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | 98,421 | 2026-12-25-top-placement-5, see the specification's "Cell counts" |
 | core_clk setup at placement, ccm_port, SS | WNS no worse than -44 ps | -1.4 ps (1 endpoint) | 2026-12-24-port-route-4 (placement) |
-| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | -56.2 ps functional (drain_valid into the mesh-out register, 16 levels; -80.0 ps on a scan input with no functional data), 670 endpoints | 2026-12-25-top-placement-5 |
+| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | -50.9 ps (drain_valid into the mesh-out register, 17 levels), 223 endpoints, scratch placement of commit 9d750b8; -123.6 ps through make on the older RTL | 2026-12-25-top-placement-9, 2026-12-25-top-placement-8 |
 | tx_fclk window, ccm_port | within 120 ps of the falling edge | met routed and extracted, both corners (52.5 ps setup and 51.8 ps hold slack at slow) | 2026-12-24-port-route-5 |
+| tx_fclk window at ccm_top's pins | within 120 ps of the falling edge | +35.5 ps setup at slow after the top's tree, through the partition's rewritten view | 2026-12-25-top-cts-4 |
 | Utilization, ccm_port | 56% | 55.6% routed | 2026-12-25-port-route-7 (sign-off) |
-| Utilization, ccm_top | 52% | about 35% of the top's own core: the 2:1 outline gives the bus band the height its buses need (specification, Outline) | 2026-12-25-top-placement-5 floorplan |
+| Utilization, ccm_top | 52% | about 29% of the top's own core: the 1.8:1 outline gives the bus band the height its buses need (specification, Outline) | 2026-12-25-top-placement-8 floorplan |
 | core_clk insertion and skew, ccm_port alone | 600 ps, 100 ps | 375 ps, 134 ps after the tree, slow | 2026-12-24-port-route-2 |
+| core_clk insertion, ccm_top after the tree | 600 ps | not met: registers' mean 670 ps (the tree script's estimate), latest register 748 ps at slow | 2026-12-25-top-cts-4 |
 | rx_fclk insertion and skew, ccm_port | 350 ps, 80 ps | 209 ps, 44 ps after the tree, slow | 2026-12-24-port-route-2 |
 | Receive capture spread, lane and port | 40 ps, 80 ps | 24.6 ps, 39.1 ps routed, slow (16.3, 24.4 fast) | 2026-12-24-port-route-5, `make lane-skew-slow lane-skew-fast` |
-| Mutants, all draw / control draw (ccm_top) | 85% / 70% | 90% / 90% | CI on commit 198a5a8 (`signoff run --only lock,design,bench,mutants,coverage`) |
-| Coverage, lines / branches | 90% / 90% | 99.92% / 99.63% (ccm_top) | CI on commit 198a5a8 |
+| Mutants, all draw / control draw (ccm_top) | 85% / 70% | 86.7% / 90% (survivors listed under Status) | CI on commit 1308a2c (`signoff run --only lock,design,bench,mutants,coverage`) |
+| Coverage, lines / branches | 90% / 90% | 99.92% / 99.52% (ccm_top) | CI on commit 1308a2c |
 | Scan flush, every chain | all chains shift | ccm_port 6 of 6, ccm_top 29 of 29 (netlists after the scan stage) | `tb/scan/run_scan_flush.sh` |
 | Four-state reset check | no control output unknown | 0 unknown at both levels | `make xcheck` |
 | Protocol model check | no error, each under 5 minutes | pass | `make model` |
@@ -43,7 +46,7 @@ Figures name the run that made them (runs/README.rst).
 | Mutants, ccm_port's draw | 85% | 86.7% (26 of 30); control draw 90% (18 of 20) | 2026-12-25-port-route-7 (sign-off) |
 | IR drop, ccm_port | 0.8% | 0.27% | 2026-12-25-port-route-7 (sign-off) |
 | core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +1.6 ps setup, +3.9 ps hold | 2026-12-25-port-route-7 |
-| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -317.3 ps setup (1,985 endpoints), -1.5 ps hold (1 endpoint), placement parasitics | 2026-12-25-top-cts-3 |
+| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -129.9 ps setup (2,096 endpoints), -20.5 ps hold (489 endpoints), placement parasitics, each corner alone; -42.9 ps and -51.2 ps on the RTL of 9d750b8 (scratch) | 2026-12-25-top-cts-4, 2026-12-25-top-placement-9 |
 | core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 26.4 ps; clock slew 55.2 ps | 2026-12-25-port-route-7 (sign-off) |
 | Power, ccm_port, workload at SS | | 14.52 mW | 2026-12-25-port-route-7 (sign-off) |
 | Flat timing, core_clk through the hierarchy, top IR drop | see the specification | not measured (top not routed) | |
@@ -51,50 +54,58 @@ Figures name the run that made them (runs/README.rst).
 ## Status
 
 - RTL: every unit of the specification at full size, one module per file,
-  with SRAMs, clock gates and synchronizers behind wrappers. This session's
+  with SRAMs, clock gates and synchronizers behind wrappers. The latest
   changes move late signals off deep logic without changing any cycle at
-  the block's pins: the reservation flushes from a registered link state a
-  cycle after a drop (commit c0053ec), the data buffer prepares its grants
-  and SRAM requests in flops (aa07541), no clock-gate enable of the mesh
-  interface or the data buffer waits for a partition output or a mesh input
-  (23083b3, 2803aac), and the allocator searches a local copy of its
-  candidate group (198a5a8). The RTL is not frozen: after the top's tree the
-  mesh-out register's select (mesh_out_ready, -188 ps), the data buffer's
-  SRAM and read-slot paths (-66 to -113 ps) and the allocator (-144 ps, before
-  198a5a8) still fail (2026-12-25-top-cts-3).
+  the block's pins: the mesh-out register's hold select comes in ten
+  groups, each with its own copy of the flit's class (commit 44339fa); the
+  read multiplexer ORs the banks from the east end of the bank row, which
+  took a fifth off the top's overflow (9d750b8); the credit reservation
+  keeps its compares in registers and registers its late inputs itself,
+  130 ps more slack at the synthesis measure (1308a2c). The RTL is not
+  frozen: the reservation's late paths have 330 to 345 ps of slack at the
+  synthesis measure against the 450 ps aimed at, and the top has not been
+  placed with commit 1308a2c.
 - Testbench: ten self-checking runs against a reference model, all
-  passing, with planted faults that each run must catch (18 of 18 caught on
-  the RTL of 23083b3; the data buffer's two and none of the allocator's
-  re-run after it); unit benches with their own bad inputs
-  (`make unit-cases`). The allocation-pipeline model follows the new flush
-  timing and passes.
-- Partition: the ECO stage now repairs the routed block (extraction in a
-  session of its own, slow clock leaves split, a full reroute from the
-  guides when a pin loses its access) and closed setup, hold and clock slew;
-  the partition's sign-off run ends in SIGNOFF PASS
-  (2026-12-25-port-route-7).
-- Top: the partition's placed views carried a 1 ns clock-tree arc that hid
-  every path from the partitions, so the top is now placed with the routed
-  views (2026-12-25-top-grt-probe). The outline is 2:1 with the extra height
-  in the bus band, which lowered horizontal M2 use at global route from 118%
-  to 64%. A scan-enable tree cut placement from 160 to 55 minutes
-  (2026-12-25-top-placement-5). Packed mesh pins, wider bank channels and a
-  lower density removed another fifth of the overflow
-  (2026-12-25-top-placement-6, netlist of placement 5). Global route still
-  overflows in the bank row's band, and detailed routing, GDS and the top's
-  sign-off run have not run.
-- CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
-  23083b3 and 198a5a8 (`make ci`, 8 of 8) in 36 and 33 minutes on a machine
-  shared with the flow.
+  passing, with planted faults that each run must catch; unit benches with
+  their own bad inputs (`make unit-cases`). Nine planted faults of the
+  tracker were rebased onto the new reservation code, each shown equal to
+  its old fault in random runs. Six mutants of CI's draw on 1308a2c
+  survived (the reservation's waiter order, a mesh-in line stage flush
+  constant, a write arbiter's favoured update, the ring's served flag, the
+  shared-pool grant condition and a receive lane's write count); the check
+  passes, but each needs a better test.
+- A weakness found by a random unit run of the reservation: with the
+  tracker full and links dropping, one port's waiting request outlived the
+  64-stamp age window and the unit's own assertion fired, in the old and
+  the new unit alike. The top bench does not reach that state. Not yet
+  examined or fixed.
+- Partition: routed, with the ECO stage (extraction in a session of its
+  own, slow clock leaves split, a full reroute from the guides when a pin
+  loses its access); its sign-off run ends in SIGNOFF PASS
+  (2026-12-25-port-route-7). Its timing views now carry tx_fclk as an
+  inverting arc from tx_clk (the view writer gave it a negative delay),
+  which made the top's transmit window read as in the partition.
+- Top: placed with the partition's routed views on a 1.8:1 outline, which
+  took a third off the global-route overflow of the 2:1 outline
+  (2026-12-25-top-placement-8). The overflow lies along the bank row, from
+  the data buffer's read and write buses crossing the back-to-back SRAM
+  pairs, and along the partitions' north edges. Global route of the tree's
+  database with five rip-up rounds leaves 120,348 units of overflow; the
+  first detailed route runs without timing repair, in three rounds, so its
+  violations and timing are for the record, not for sign-off.
+- Insertion of core_clk at the top is over 600 ps, and hold at the fast
+  corner fails after the top's tree on flops with gated clocks, which the
+  tree step's hold repair with both corners loaded does not see.
+- CI: `.ci/run` in a fresh clone with an empty HOME passed on commit
+  1308a2c (`make ci`, 8 of 8) in 38 minutes on a machine shared with the
+  flow.
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
-- Not yet done: the top's routed GDS and sign-off run, flat timing on
-  extracted netlists, the top's IR drop at the chip's feed points (the
-  sources in signoff/ccm_top.toml are taken from the 2:1 outline's power
-  grid with scripts/power_sources.tcl), the
-  top's transmit window through the partition's view (-390 ps at the top
-  while the partition's own window passes), and RTL freeze.
+- Not yet done: the top's sign-off run, flat timing on extracted netlists,
+  the top's IR drop at the chip's feed points (the sources in
+  signoff/ccm_top.toml are taken from the 1.8:1 outline's power grid with
+  scripts/power_sources.tcl), and RTL freeze.
 
 ## Using the repository
 
