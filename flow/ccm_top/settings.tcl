@@ -73,13 +73,14 @@ set route_layer_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # The top's placement still overflows M2 and M4 along the bank row and the
 # partitions' north edges. Each rip-up round of the global router took five
 # to ten minutes there, so a few rounds are run and the detailed router gets
-# the rest, in three rounds, which leaves violations for the record rather
-# than a route that runs for hours.
+# the rest. Its first round alone took over an hour at 8 threads (48,939
+# violations at 30%), so the top's first route stops after it and leaves
+# the violations for the record.
 set grt_congestion_iterations 5
 set grt_allow_congestion 1
 set route_clock_ndr 0
 set grt_repair 0
-set droute_end_iteration 3
+set droute_end_iteration 1
 # No ECO repair until the top routes clean: a repair round reroutes its nets
 # and, after DRT-1231, every signal net
 set eco_repair 0
