@@ -732,7 +732,9 @@ module ccm_tb;
     endtask
 
     // Tracker full: floors, retries, and reservations oldest first
-    task automatic run_tracker();
+    // The tracker full: port 0 at its floor, the shared pool and eight
+    // retried requesters, the other ports at their floors
+    task automatic tracker_full();
         int shared_entries;
         bring_up();
         model.tracker_exact = 1'b1;
@@ -764,6 +766,10 @@ module ccm_tb;
         reg_expect(TOP_NODE, REG_RETRY_WAITING, 32'h3F3F, REQ_CREDITS + 1,
                    "RETRY_WAITING, tracker full");
         reg_check_all();
+    endtask
+
+    task automatic run_tracker();
+        tracker_full();
 
         // A freed entry under its own port's floor is kept for that port
         void'(mesh.release_completions(3, 1));
@@ -815,6 +821,29 @@ module ccm_tb;
     endtask
 
     // Mesh stalled with the tracker full: the retry queue stays bounded
+    // Oldest first across many stamps: port 3 at its floor cycles its own
+    // retried requesters through releases while port 0's requesters keep
+    // waiting, then a fresh requester of port 2 competes with them for an
+    // entry that port 0 frees above its floor. Port 0's requester is the
+    // oldest eligible one and must get the grant.
+    task automatic run_age_wrap();
+        tracker_full();
+        for (int round = 0; round < 10; round++) begin
+            real start;
+            requests_from(3, REQ_CREDITS, 0.0);
+            start = $realtime;
+            while (link_end[3].retried_unsent != REQ_CREDITS && $realtime - start < 2000.0) begin
+                #(10.0);
+            end
+            void'(mesh.release_completions(3, REQ_CREDITS));
+            wait_answered(3, 4000.0, "port 3 round");
+        end
+        requests_from(2, 1, 0.0);
+        #(300.0);
+        void'(mesh.release_completions(0, 1));
+        #(300.0);
+    endtask
+
     task automatic run_retry_stall();
         real start;
         bit settled;
@@ -1406,6 +1435,7 @@ module ccm_tb;
         prng_seed(seed);
         case (test_name)
             "tracker": watchdog_ns = 60000.0;
+            "age_wrap": watchdog_ns = 60000.0;
             default: watchdog_ns = 40000.0;
         endcase
 
@@ -1431,6 +1461,7 @@ module ccm_tb;
             "workload": run_workload();
             "all_req": run_all_req();
             "tracker": run_tracker();
+            "age_wrap": run_age_wrap();
             "retry_stall": run_retry_stall();
             "lines_full": run_lines_full();
             "crc_error": run_crc_error();

@@ -113,8 +113,10 @@ if [ "${1:-}" = "--cases" ]; then
     exit 0
 fi
 
-if [ ! -s tb/runs.txt ]; then
-    echo "FAIL: tb/runs.txt is missing or empty"
+# BENCH_RUNS names another list, such as tb/known_misses.txt
+runs_file=${BENCH_RUNS:-tb/runs.txt}
+if [ ! -s "$runs_file" ]; then
+    echo "FAIL: $runs_file is missing or empty"
     exit 1
 fi
 echo "building ${#rtl[@]} design files and ${#bench[@]} bench files"
@@ -140,7 +142,7 @@ while read -r line; do
     if [ $verdict = FAIL ]; then
         grep -E 'CHECK FAILED|%Error|Assertion' "$log" | head -5 | sed 's/^/       /'
     fi
-done < tb/runs.txt
+done < "$runs_file"
 printf 'all runs %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 
 if [ $runs -eq 0 ]; then
