@@ -17,6 +17,15 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-25-top-route-1
+     - ccm_top
+     - global route (5 rounds, no repair, 1,824 s) and one detailed round on top-cts-4, through make
+     - core_clk -630.7 on global-route parasitics (no repair)
+     - -741,668 (6,160 endpoints)
+     - -201.8 with both corners loaded (4,445 endpoints)
+     - 120,348 after 5 rounds (23,426 M2, 37,888 M4, 36,015 M6)
+     - 85,733 violations at 50% of the first round
+     - not compared
    * - 2026-12-25-top-placement-9
      - ccm_top
      - placement and clock tree of the RTL of 9d750b8 at placement 8's settings (scratch, 4 threads)
