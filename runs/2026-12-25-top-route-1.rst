@@ -32,7 +32,7 @@ rounds and no repair (8 threads, 1,824 s)::
    Total                                 120348
 
 The rounds moved much of the horizontal demand onto detours (M3 from 29% to
-42%, M5 from 18% to 37%), which brought the overflow from 392,992 to 120,348
+42%, M5 from 18% to 37%), which brought the overflow from 393,225 (placement 8, no rounds) to 120,348
 units and the slow-corner timing on global-route parasitics to -630.7 ps
 setup (6,160 endpoints, stage registers into bank 3's write data over the
 detours) and -201.8 ps hold with both corners loaded.
