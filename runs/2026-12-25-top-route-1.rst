@@ -42,8 +42,19 @@ Detailed route
 
 The first round alone is run. At 8 threads it had reached 30% of the die
 with 48,939 violations after 22 minutes and 25 GB, and was stopped to run
-again at 12 threads (make NUM_CORES=12) as a single round. At 12 threads
-it reached 50% with 85,733 violations after 28 minutes and 31 GB.
+again at 12 threads (make NUM_CORES=12) as a single round::
 
-Not done when this was written: the end of the detailed route, final, GDS
-and the top's sign-off run.
+   Completing 50% with 85733 violations.
+       elapsed time = 00:28:01, memory = 30648.09 (MB).
+   Completing 70% with 119260 violations.
+       elapsed time = 00:45:47, memory = 35585.80 (MB).
+
+Memory grew by about 4 GB for each tenth of the die, so the round would
+have needed more than the machine's 47 GB before its end, and it was
+stopped at 70%. No routed database was written, and final, GDS and the
+top's sign-off run did not run.
+
+The top therefore cannot be detail-routed until its global route is
+nearly free of overflow. The RTL of commit 9d750b8 takes a sixth to a third
+off the overflow (2026-12-25-top-placement-9); the bank row's buses need
+more than that, for example SRAMs turned so that their pins face the band.

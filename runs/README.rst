@@ -24,7 +24,7 @@ is standard-cell area without fill.
      - -741,668 (6,160 endpoints)
      - -201.8 with both corners loaded (4,445 endpoints)
      - 120,348 after 5 rounds (23,426 M2, 37,888 M4, 36,015 M6)
-     - 85,733 violations at 50% of the first round
+     - 119,260 violations at 70% of the first round, stopped at 35.6 GB
      - not compared
    * - 2026-12-25-top-placement-9
      - ccm_top

@@ -14,8 +14,10 @@ The design is **not signed off**. The partition `ccm_port` is routed to
 GDS and signed off: its sign-off run of 2026-12-25-port-route-7 ends in
 SIGNOFF PASS (26 groups). The top is placed on a 1.8:1 outline and has a
 clock tree (2026-12-25-top-cts-4, -129.9 ps of setup at the slow corner on
-the RTL before this session's changes). Its first detailed route, without
-timing repair, is described in runs/README.rst. The RTL is not frozen. What
+the RTL before the latest changes). Its first detailed route, without
+timing repair, was stopped at 70% of its first round with 119,260
+violations, because its memory was heading past the machine's
+(2026-12-25-top-route-1). The RTL is not frozen. What
 is open is listed under *Status* and in signoff/pending.
 
 ## Targets and results
@@ -97,9 +99,10 @@ Figures name the run that made them (runs/README.rst).
   (2026-12-25-top-placement-8). The overflow lies along the bank row, from
   the data buffer's read and write buses crossing the back-to-back SRAM
   pairs, and along the partitions' north edges. Global route of the tree's
-  database with five rip-up rounds leaves 120,348 units of overflow; the
-  first detailed route runs without timing repair, in three rounds, so its
-  violations and timing are for the record, not for sign-off.
+  database with five rip-up rounds leaves 120,348 units of overflow, and
+  the first detailed round reached 70% with 119,260 violations and 35.6 GB
+  before it was stopped. The top needs a global route nearly free of
+  overflow before it can be detail-routed.
 - Insertion of core_clk at the top is over 600 ps, and hold at the fast
   corner fails after the top's tree on flops with gated clocks, which the
   tree step's hold repair with both corners loaded does not see.
@@ -109,7 +112,7 @@ Figures name the run that made them (runs/README.rst).
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
-- Not yet done: the top's sign-off run, flat timing on extracted netlists,
+- Not yet done: the top's detailed route, GDS and sign-off run, flat timing on extracted netlists,
   the top's IR drop at the chip's feed points (the sources in
   signoff/ccm_top.toml are taken from the 1.8:1 outline's power grid with
   scripts/power_sources.tcl), and RTL freeze.
