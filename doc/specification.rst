@@ -504,6 +504,14 @@ with the lowest age stamp. Since each retried request keeps its REQ place,
 a port has at most REQ_CREDITS retried requesters and the retry queue needs
 4 x REQ_CREDITS = 32 places.
 
+The RTL keeps the stamps in 7 bits and compares them modulo 128, which
+holds while every waiting head is less than 64 stamps old. That is not
+guaranteed: with the tracker full, a port at its floor can cycle its own
+retried requesters through releases while another port's head waits, and
+after about 60 stamps a newer requester is granted first. The testbench run
+age_wrap (tb/known_misses.txt) shows it, and the rule above is broken there
+until the RTL is mended.
+
 Posted writes and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
