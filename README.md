@@ -106,9 +106,9 @@ Figures name the run that made them (runs/README.rst).
 - Insertion of core_clk at the top is over 600 ps, and hold at the fast
   corner fails after the top's tree on flops with gated clocks, which the
   tree step's hold repair with both corners loaded does not see.
-- CI: `.ci/run` in a fresh clone with an empty HOME passed on commit
-  1308a2c (`make ci`, 8 of 8) in 38 minutes on a machine shared with the
-  flow.
+- CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
+  1308a2c and 624cda2 (`make ci`, 8 of 8) in 38 and 32 minutes on a
+  machine shared with the flow.
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
