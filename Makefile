@@ -267,9 +267,11 @@ $(T)/3_place.odb: $(T)/place.hash $(T)/2_3_scan.odb
 
 $(T)/cts.hash: $(T)/place.hash $(TOP_VIEWS_DIR)/ccm_port.lef FORCE
 	$(call update_hash,$@,$(T)/place.hash $(TOP_VIEWS_HASH) $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl \
-	    flow/scripts/cts.tcl flow/scripts/scan_restitch.tcl flow/scripts/macro_clocks.tcl flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
+	    flow/scripts/cts.tcl flow/scripts/cts_hold.tcl flow/scripts/scan_restitch.tcl flow/scripts/macro_clocks.tcl \
+	    flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
 $(T)/4_cts.odb: $(T)/cts.hash $(T)/3_place.odb
 	$(call openroad_stage,ccm_top,cts.tcl,4_cts,$(TOP_ROUTED))
+	$(call openroad_stage,ccm_top,cts_hold.tcl,4_cts_hold,CORNER_VIEW=fast $(TOP_ROUTED))
 	$(call corner_timing,ccm_top,4_cts,$(TOP_ROUTED))
 
 $(T)/grt.hash: $(T)/cts.hash FORCE

@@ -1,0 +1,32 @@
+# Hold repair after the tree, at the fast corner alone
+#
+# With both corners in one session, a gated or generated clock takes the
+# slow corner's latency at the fast one too, and the tree step's repair
+# missed fast-corner hold on flops behind clock gates. Sign-off times one
+# corner at a time, so this pass repairs hold as it will be judged.
+source flow/scripts/setup.tcl
+source flow/$level/settings.tcl
+source flow/scripts/report_timing.tcl
+read_db $build/4_cts.odb
+load_rc
+
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing cts_hold
+
+connect_supplies
+write_db $build/4_cts.odb
+stage_done cts_hold
