@@ -67,23 +67,20 @@ set hold_margin 5
 # Routing
 set max_routing_layer M7
 set max_supply_layer M7
-# Share of each layer's tracks that global routing leaves free, as in the
-# partition
-set route_layer_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-# The top's placement still overflows M2 and M4 along the bank row and the
-# partitions' north edges. Each rip-up round of the global router took five
-# to ten minutes there, so a few rounds are run and the detailed router gets
-# the rest. Its first round alone took over an hour at 8 threads (48,939
-# violations at 30%), so the top's first route stops after it and leaves
-# the violations for the record.
-set grt_congestion_iterations 5
+# Share of each layer's tracks that global routing leaves free. The
+# partition's 0.5 on M2 and 0.25 above left 120,348 units of overflow after
+# five rounds at the top, whose own cells stand at about 30% beside the
+# partitions and so take far fewer tracks for their pins. With these and ten
+# rounds a placement on this outline came to 13,055.
+set route_layer_adjustment {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set grt_congestion_iterations 20
 set grt_allow_congestion 1
+# The router drops the tree's non-default rule eight nets a round on
+# overflow, and the top has 252 such nets, so they route without it
 set route_clock_ndr 0
+# repair_design on global-route parasitics had not finished a tenth of the
+# top's nets after 18 minutes, so the top repairs after detailed route
 set grt_repair 0
-set droute_end_iteration 1
-# No ECO repair until the top routes clean: a repair round reroutes its nets
-# and, after DRT-1231, every signal net
-set eco_repair 0
 # The kit's LEFs have no antenna rules and no diode cell
 set antenna_diode ""
 set antenna_ratio_margin 20
