@@ -22,9 +22,11 @@ set north_strip 2.0
 set bus_band 31.0
 # Pin channel of the tracker SRAM pair, and the shared channel of each bank
 # pair for its write muxes and read registers. At 17 um the bank channels
-# overflowed horizontally at global route.
+# overflowed horizontally at global route, and at 30 um they were the last
+# overflow after ten rounds, vertical as well as horizontal, since each
+# carries the four ports' write data up and the bank's read data down.
 set tracker_channel 12.56
-set bank_channel 30.0
+set bank_channel 40.0
 # Keep-out at the north-east corner for the chip's monitors
 set keepout_size 25.0
 
