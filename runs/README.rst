@@ -17,6 +17,24 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-25-top-grt-rounds
+     - ccm_top
+     - global route of placement 9 with adjustments of 0.3 (M2), 0.25 (M3) and 0.15 above, ten rounds (scratch, 4 threads, 2,521 s)
+     - not timed
+     - not timed
+     - not timed
+     - 13,055 after 10 rounds (854 M2, 2,859 M4, 4,235 M6, 5,088 vertical in the bank channels)
+     - not routed
+     - as placement 9
+   * - 2026-12-25-top-bank-turned
+     - ccm_top
+     - placement with the bank SRAMs turned by R90 to face the band, in pairs and split by half (scratch, 4 threads, RTL of ceb77dd)
+     - core_clk -65.6 (pairs), -58.4 (split)
+     - -8,673 (450 endpoints), -8,752 (443)
+     - not timed
+     - 510,032 (pairs) and 430,074 (split) without rounds, against 307,422 for placement 9
+     - not routed
+     - not compared
    * - 2026-12-25-top-route-1
      - ccm_top
      - global route (5 rounds, no repair, 1,824 s) and one detailed round on top-cts-4, through make
