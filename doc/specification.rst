@@ -866,8 +866,14 @@ fell by a fifth, and at 1.8:1 by a third more (2026-12-25-top-placement-8).
 The two tracker SRAMs face each other across a 12.56 um pin channel at the
 north end of the tracker column. The eight data SRAMs stand in a row under
 the north strip as four mirrored pairs, one bank a pair, each pair's pins
-facing a 30 um channel that holds the bank's write multiplexers and read
-registers (17 um overflowed at global route, 2026-12-25-top-placement-6).
+facing a 40 um channel that holds the bank's write multiplexers and read
+registers. Each channel carries the four ports' write data up from the band
+and the bank's read data down. At 17 um the channels overflowed at global
+route (2026-12-25-top-placement-6), and at 30 um they held the last
+overflow once the band was clear (2026-12-25-top-grt-rounds). SRAMs turned
+to face the band with their pins put the same wires and multiplexers into
+the strip under the row and raised the overflow by a third or more
+(2026-12-25-top-bank-turned).
 The row ends at the 25 x 25 um keep-out in the north-east corner.
 PHY pins are on the partitions' south edges on M5 in lane order, with each
 port's clock pins in the middle of its span. Mesh pins are on the north
