@@ -153,7 +153,8 @@
       "+test=resets_alone +seed=7",
       "+test=resets_min +seed=8",
       "+test=link +seed=9",
-      "+test=mesh_requests +seed=10"
+      "+test=mesh_requests +seed=10",
+      "+test=age_wrap +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -397,7 +397,7 @@ Outcome where requests meet
      - the new request is retried unless its port is under its floor
    * - Freed entry, several requesters waiting
      - its own port's oldest if that port is under its floor, else the
-       oldest of all (lowest age stamp)
+       oldest of all (the waiting head retried first)
    * - Completion read and posted write on one SRAM
      - the read first
    * - Two ports' halves on one data SRAM

@@ -479,8 +479,8 @@ unit keeps ``free >= sum(unclaimed) + R`` at all times. The shared slack is
   released its reservation and its place.
 - A new request from ``p`` is accepted if ``used[p] < TRACKER_FLOOR``, or
   if the shared slack is above zero and no retried requester is waiting.
-- Otherwise it is retried, and ``(p, tag)`` joins p's retry FIFO with an age
-  stamp. The request keeps its REQ place.
+- Otherwise it is retried, and ``(p, tag)`` joins p's retry FIFO. The
+  request keeps its REQ place.
 
 When an entry of port ``q`` frees, in this order:
 
@@ -499,18 +499,29 @@ announced by a grant answer in a later cycle of the requester's port in
 which no accept or retry leaves for it, and grants leave in retry FIFO order,
 so a grant always follows its retry. The requester stays in its retry FIFO
 until its grant is sent. The resend is accepted into the reserved entry.
-Orphan entries count in ``used[p]`` until they free. The oldest requester is the retry FIFO head
-with the lowest age stamp. Since each retried request keeps its REQ place,
+Orphan entries count in ``used[p]`` until they free. The oldest requester is the waiting retry
+FIFO head that was retried first, and of two requests retried in one cycle
+the even side's is the older. Since each retried request keeps its REQ place,
 a port has at most REQ_CREDITS retried requesters and the retry queue needs
 4 x REQ_CREDITS = 32 places.
 
-The RTL keeps the stamps in 7 bits and compares them modulo 128, which
-holds while every waiting head is less than 64 stamps old. That is not
-guaranteed: with the tracker full, a port at its floor can cycle its own
-retried requesters through releases while another port's head waits, and
-after about 60 stamps a newer requester is granted first. The testbench run
-age_wrap (tb/known_misses.txt) shows it, and the rule above is broken there
-until the RTL is mended.
+A head can wait without bound, because floors come before the oldest rule.
+With the tracker full, a port at its floor can cycle its own retried
+requesters through releases while another port's head waits, so an age stamp
+of any fixed width would wrap and let a newer requester go first. The
+reservation unit therefore orders the heads by arrival marks instead of
+stamps. For each pair of ports q < p, every retry FIFO entry of q records the
+tail pointer of p's FIFO when it was queued, and a flag that stays set while
+p still has a waiter queued before it. The flag clears when p's waiting head
+reaches the recorded pointer, or when p is flushed. For example, an entry of
+port 0 queued while port 2's tail stood at 5, with port 2's waiting head now
+at 3, has two of port 2's waiters ahead of it. The order of the four heads
+is held in registers and changes only when a head changes. A new waiter is
+younger than every waiter already there, and a head that comes up from its
+FIFO is ordered against each other head by these marks. The testbench run
+age_wrap holds port 0's requesters while port 3 cycles 80 retried requesters
+through its floor, and then checks that port 0's oldest gets the next entry
+that frees above the floor.
 
 Posted writes and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -113,7 +113,7 @@ if [ "${1:-}" = "--cases" ]; then
     exit 0
 fi
 
-# BENCH_RUNS names another list, such as tb/known_misses.txt
+# BENCH_RUNS names another list of runs
 runs_file=${BENCH_RUNS:-tb/runs.txt}
 if [ ! -s "$runs_file" ]; then
     echo "FAIL: $runs_file is missing or empty"

@@ -3,8 +3,9 @@
 // slack in registers, and apply the events of a cycle in order: link flush,
 // the two accept or retry decisions (the second on the counts after the
 // first), the free order for a completed entry, then the slack grant.
-// Retried requesters wait in per-port FIFOs with age stamps until their grant
-// has been sent. The compares that the decisions read are registers of their
+// Retried requesters wait in per-port FIFOs until their grant has been sent,
+// ordered across ports by marks of arrival, which cannot wrap however long a
+// head waits. The compares that the decisions read are registers of their
 // own, updated with their counters, and the flush follows a registered copy
 // of the link state, a cycle after the ports report it.
 module ccm_reservation #(
@@ -55,7 +56,6 @@ module ccm_reservation #(
     localparam int DEPTH = REQ_CREDITS;
     localparam int INDEX = $clog2(DEPTH);
     localparam int POINTER = INDEX + 1;
-    localparam int AGE = 7;
     localparam int COUNT = $clog2(TRACKER_ENTRIES) + 1;
     localparam int RESERVED = $clog2(REQ_CREDITS) + 1;
     localparam int INITIAL_SLACK = TRACKER_ENTRIES - 4 * TRACKER_FLOOR;
@@ -74,13 +74,9 @@ module ccm_reservation #(
     // Retry FIFOs: grant_head..wait_head reserved and not yet announced,
     // wait_head..tail waiting
     logic [9:0] retry_tag [4][DEPTH];
-    logic [AGE-1:0] retry_age [4][DEPTH];
     logic [POINTER-1:0] tail [4];
     logic [POINTER-1:0] wait_head [4];
     logic [POINTER-1:0] grant_head [4];
-    logic [AGE-1:0] age_count;
-    logic [AGE-1:0] age_plus;
-    logic [AGE-1:0] head_age [4];
 
     // The pair, the resend flags and the free come from the tracker a cycle
     // ahead and are registered here, beside their loads
@@ -643,13 +639,7 @@ module ccm_reservation #(
                 wait_head[p] <= '0;
                 grant_head[p] <= '0;
             end
-            age_count <= '0;
         end else begin
-            if (even_queue && odd_queue) begin
-                age_count <= age_count + AGE'(2);
-            end else if (even_queue || odd_queue) begin
-                age_count <= age_plus;
-            end
             for (int p = 0; p < 4; p++) begin
                 if (flushing[p]) begin
                     wait_head[p] <= tail[p];
@@ -669,82 +659,137 @@ module ccm_reservation #(
         end
     end
 
-    // Age stamp of each waiting head, and the age order of the heads.
-    // A head comes from the port's FIFO when the one before it is reserved,
-    // else it is a new stamp or stays. Only a head that changes needs an age
-    // compare, against the next head of each other port.
-    localparam logic [AGE-1:0] HALF = AGE'(1 << (AGE - 1));
+    // Arrival order across ports. For ports q < p, entry i of q keeps
+    // older_end[q][p][i], the tail of p when the entry was queued, and
+    // older_left[q][p][i], set while p still has a waiter queued before it.
+    // Those waiters run from wait_head[p] up to older_end, at most DEPTH of
+    // them, so the pointers compare exactly.
+    //
+    // older_left clears once wait_head[p] reaches older_end or p is flushed,
+    // because wait_head may later pass the mark by any number of entries. It
+    // starts clear when p has no waiter, because p can reserve an entry in
+    // the cycle that queues it, and wait_head[p] then passes the mark at once.
+    logic [POINTER-1:0] older_end [4][4][DEPTH];
+    logic older_left [4][4][DEPTH];
+    logic older_waiting [4][4][DEPTH];
 
-    // Order of a stamp (count, or count + 1) and an age, as the sign of
-    // their difference: {age older than count + 1, age older than count,
-    // count + 1 older than age, count older than age}
-    function automatic logic [3:0] stamp_order(input logic [AGE-1:0] count, input logic [AGE-1:0] age);
-        logic [AGE-1:0] gap;
-        gap = count - age;
-        stamp_order[0] = gap[AGE-1];
-        stamp_order[1] = gap[AGE-1] ? (gap != '1) : (gap == HALF - AGE'(1));
-        stamp_order[2] = gap[AGE-1] ? (gap == HALF) : (gap != '0);
-        stamp_order[3] = !gap[AGE-1];
-    endfunction
+    // The marks read order_head, a copy of wait_head, since their compares
+    // would otherwise load the pointer that grant_ready reads. The copy
+    // counts on its own output, so synthesis keeps it apart.
+    logic [POINTER-1:0] order_head [4];
+    logic [POINTER-1:0] order_second [4];
 
-    logic [AGE-1:0] head_age_next [4];
-    logic [AGE-1:0] second_age [4];
-    logic [3:0] from_fifo;
-    logic [3:0] stamped;
-    logic [3:0] stamp_later;
-    logic [3:0] head_order [4];
-    logic [3:0] older_next [4];
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            if (!rst_n) begin
+                order_head[p] <= '0;
+            end else if (flushing[p]) begin
+                order_head[p] <= tail[p];
+            end else if (reserve[p]) begin
+                order_head[p] <= order_head[p] + POINTER'(1);
+            end
+        end
+    end
 
     always_comb begin
-        age_plus = age_count + AGE'(1);
         for (int p = 0; p < 4; p++) begin
-            logic [AGE-1:0] stamp;
-            logic [POINTER-1:0] second;
-            stamp_later[p] = odd_queue && odd_at[p] && even_queue;
-            stamp = stamp_later[p] ? age_plus : age_count;
-            second = wait_head[p] + POINTER'(1);
-            second_age[p] = retry_age[p][second[INDEX-1:0]];
-            if (reserve[p]) begin
-                from_fifo[p] = second != tail[p];
-                stamped[p] = second == tail[p];
-            end else begin
-                from_fifo[p] = 1'b0;
-                stamped[p] = wait_head[p] == tail[p];
-            end
-            head_age_next[p] = ({AGE{stamped[p]}} & stamp) | ({AGE{from_fifo[p]}} & second_age[p])
-                               | ({AGE{!stamped[p] && !from_fifo[p]}} & head_age[p]);
-            head_order[p] = ({4{from_fifo[p]}} & stamp_order(age_count, second_age[p]))
-                            | ({4{!from_fifo[p]}} & stamp_order(age_count, head_age[p]));
+            order_second[p] = order_head[p] + POINTER'(1);
         end
-
         for (int q = 0; q < 4; q++) begin
             for (int p = 0; p < 4; p++) begin
-                logic [AGE-1:0] ahead;
-                logic [AGE-1:0] behind;
-                ahead = second_age[q] - head_age[p];
-                behind = second_age[p] - head_age[q];
-                if (q == p) begin
-                    older_next[q][p] = 1'b0;
-                end else if (stamped[q] && stamped[p]) begin
-                    older_next[q][p] = !stamp_later[q] && stamp_later[p];
-                end else if (stamped[q]) begin
-                    older_next[q][p] = stamp_later[q] ? head_order[p][1] : head_order[p][0];
-                end else if (stamped[p]) begin
-                    older_next[q][p] = stamp_later[p] ? head_order[q][3] : head_order[q][2];
-                end else if (from_fifo[q]) begin
-                    older_next[q][p] = ahead[AGE-1];
-                end else if (from_fifo[p]) begin
-                    older_next[q][p] = behind[AGE-1] ? (behind == HALF) : (behind != '0);
-                end else begin
-                    older_next[q][p] = older[q][p];
+                for (int i = 0; i < DEPTH; i++) begin
+                    older_waiting[q][p][i] = (q < p) && older_left[q][p][i] && (older_end[q][p][i] != order_head[p]);
                 end
             end
         end
     end
 
     always_ff @(posedge clk) begin
+        for (int q = 0; q < 4; q++) begin
+            for (int p = q + 1; p < 4; p++) begin
+                for (int i = 0; i < DEPTH; i++) begin
+                    if (queued[q] && (tail[q][INDEX-1:0] == INDEX'(i))) begin
+                        older_end[q][p][i] <= tail[p];
+                    end
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < 4; q++) begin
+            for (int p = q + 1; p < 4; p++) begin
+                for (int i = 0; i < DEPTH; i++) begin
+                    if (!rst_n) begin
+                        older_left[q][p][i] <= 1'b0;
+                    end else if (queued[q] && (tail[q][INDEX-1:0] == INDEX'(i))) begin
+                        older_left[q][p][i] <= queue_busy[p];
+                    end else begin
+                        older_left[q][p][i] <= older_waiting[q][p][i] && !flushing[p];
+                    end
+                end
+            end
+        end
+    end
+
+    // Order of the waiting heads. A head changes when the one before it is
+    // reserved or when a port without waiters queues one, and a new entry
+    // is younger than every waiter. second_older[q][p] is set when the
+    // second waiter of q is older than the head of p.
+    logic [POINTER-1:0] second [4];
+    logic [3:0] from_fifo;
+    logic [3:0] renewed;
+    logic [3:0] queued_late;
+    logic [3:0] second_older [4];
+    logic [3:0] older_next [4];
+
+    always_comb begin
         for (int p = 0; p < 4; p++) begin
-            head_age[p] <= head_age_next[p];
+            second[p] = wait_head[p] + POINTER'(1);
+            queued_late[p] = odd_queue && odd_at[p] && even_queue;
+            if (reserve[p]) begin
+                from_fifo[p] = second[p] != tail[p];
+                renewed[p] = second[p] == tail[p];
+            end else begin
+                from_fifo[p] = 1'b0;
+                renewed[p] = wait_head[p] == tail[p];
+            end
+        end
+
+        // With q above p, the head of p came after the head and the second
+        // of q when it has two of q's waiters before it
+        for (int q = 0; q < 4; q++) begin
+            for (int p = 0; p < 4; p++) begin
+                logic [INDEX-1:0] head_index;
+                head_index = order_head[p][INDEX-1:0];
+                if (q < p) begin
+                    second_older[q][p] = !older_waiting[q][p][order_second[q][INDEX-1:0]];
+                end else if (q > p) begin
+                    second_older[q][p] = older_waiting[p][q][head_index] && (older_end[p][q][head_index] != order_second[q]);
+                end else begin
+                    second_older[q][p] = 1'b0;
+                end
+            end
+        end
+
+        for (int q = 0; q < 4; q++) begin
+            for (int p = 0; p < 4; p++) begin
+                if (q == p) begin
+                    older_next[q][p] = 1'b0;
+                end else if (renewed[q] && renewed[p]) begin
+                    older_next[q][p] = !queued_late[q] && queued_late[p];
+                end else if (renewed[q]) begin
+                    older_next[q][p] = 1'b0;
+                end else if (renewed[p]) begin
+                    older_next[q][p] = 1'b1;
+                end else if (from_fifo[q]) begin
+                    older_next[q][p] = second_older[q][p];
+                end else if (from_fifo[p]) begin
+                    older_next[q][p] = !second_older[p][q];
+                end else begin
+                    older_next[q][p] = older[q][p];
+                end
+            end
         end
     end
 
@@ -764,11 +809,9 @@ module ccm_reservation #(
     always_ff @(posedge clk) begin
         if (even_queue) begin
             retry_tag[even_port][tail[even_port][INDEX-1:0]] <= even_tag;
-            retry_age[even_port][tail[even_port][INDEX-1:0]] <= age_count;
         end
         if (odd_queue) begin
             retry_tag[odd_port][tail[odd_port][INDEX-1:0]] <= odd_tag;
-            retry_age[odd_port][tail[odd_port][INDEX-1:0]] <= even_queue ? age_plus : age_count;
         end
     end
 
@@ -806,10 +849,6 @@ module ccm_reservation #(
                 assert (!has_waiter[p] || (int'(used[p]) >= TRACKER_FLOOR));
                 assert (int'(reserved[p]) + int'(waiting[p]) <= REQ_CREDITS);
                 assert (int'(occupancy[p]) <= DEPTH);
-                if (has_waiter[p]) begin
-                    assert (!((age_count - head_age[p]) >= AGE'(1 << (AGE - 1))));
-                    assert (head_age[p] == retry_age[p][wait_head[p][INDEX-1:0]]);
-                end
             end
 
             // The kept compares match their counters
@@ -828,12 +867,33 @@ module ccm_reservation #(
                 assert (held_under[p] == (int'(held[p]) < TRACKER_FLOOR));
                 assert (held_at_floor[p] == (int'(held[p]) <= TRACKER_FLOOR));
                 assert (queue_busy[p] == (tail[p] != wait_head[p]));
+                assert (order_head[p] == wait_head[p]);
                 assert (pending[p] == 4'(waiting[p]) + 4'(reserved[p]));
                 for (int q = 0; q < 4; q++) begin
-                    logic [AGE-1:0] difference;
-                    difference = head_age[q] - head_age[p];
                     if (q != p && has_waiter[q] && has_waiter[p]) begin
-                        assert (older[q][p] == difference[AGE-1]);
+                        assert (older[q][p] != older[p][q]);
+                    end
+                    if (q < p && has_waiter[q] && has_waiter[p]) begin
+                        assert (older[q][p] == !older_waiting[q][p][wait_head[q][INDEX-1:0]]);
+                    end
+                end
+
+                // Each waiter of q counts no more waiters of p before it
+                // than p has, and no fewer than the waiter ahead of it
+                for (int q = 0; q < p; q++) begin
+                    int previous;
+                    previous = 0;
+                    for (int k = 0; k < DEPTH; k++) begin
+                        logic [POINTER-1:0] slot;
+                        int count;
+                        slot = wait_head[q] + POINTER'(k);
+                        count = older_waiting[q][p][slot[INDEX-1:0]]
+                                ? int'(POINTER'(older_end[q][p][slot[INDEX-1:0]] - wait_head[p])) : 0;
+                        if (link_seen[q] && link_seen[p] && (k < int'(waiting[q]))) begin
+                            assert (count <= int'(waiting[p]));
+                            assert (count >= previous);
+                            previous = count;
+                        end
                     end
                 end
             end
@@ -852,6 +912,7 @@ module ccm_reservation #(
                 assert (int'(occupancy[odd_port]) < DEPTH);
             end
             assert ($onehot0(free_at));
+            assert ($onehot0(reserve));
             assert (flushing == ~link_seen);
             assert (!rule_own || at_floor[free_port]);
         end

@@ -64,10 +64,10 @@ Figures name the run that made them (runs/README.rst).
   took a fifth off the top's overflow (9d750b8); the credit reservation
   keeps its compares in registers and registers its late inputs itself,
   130 ps more slack at the synthesis measure (1308a2c). The RTL is not
-  frozen: the reservation's late paths have 330 to 345 ps of slack at the
+  frozen: the reservation's late paths have 335 to 365 ps of slack at the
   synthesis measure against the 450 ps aimed at, and the top has not been
   placed with commit 1308a2c.
-- Testbench: ten self-checking runs against a reference model, all
+- Testbench: eleven self-checking runs against a reference model, all
   passing, with planted faults that each run must catch; unit benches with
   their own bad inputs (`make unit-cases`). Nine planted faults of the
   tracker were rebased onto the new reservation code, each shown equal to
@@ -77,17 +77,15 @@ Figures name the run that made them (runs/README.rst).
   constant and the shared-pool grant condition change nothing at the pins;
   a write arbiter's favoured update and a receive lane's write count change
   only timing that the specification leaves free; the reservation's waiter
-  order bit differs only after the defect below. None has a better test yet.
-- Listed miss: `BENCH_RUNS=tb/known_misses.txt tb/run_bench.sh` runs
-  `age_wrap`, which fails. With the tracker full, port 3 cycles its own
-  retried requesters through ten rounds of releases while port 0's
-  requesters wait, so port 0's oldest requester outlives the reservation's
-  64-stamp age window. The unit's assertion then fires, and with
-  assertions off the reference model sees a grant go to a newer requester
-  of port 2 instead of port 0's. The oldest-first rule of the specification
-  is broken there, in the RTL before and after commit 1308a2c. The run is
-  kept out of tb/runs.txt until the RTL is mended, because sign-off's
-  mutant check needs every listed run to pass.
+  order bit differed only once an age stamp had wrapped, and that logic is
+  gone. None of the other five has a better test yet.
+- Oldest first: the reservation orders its waiting heads by arrival marks
+  rather than by 7-bit age stamps, so the rule of the specification holds
+  however long a head waits. The run `age_wrap`, in which port 0's
+  requesters wait while port 3 cycles 80 retried requesters through its
+  floor, failed on the stamps and now passes, listed in tb/runs.txt.
+  In random runs of the unit the old and new reservation gave the same
+  outputs in every cycle until a waiting head was 63 stamps old.
 - Partition: routed, with the ECO stage (extraction in a session of its
   own, slow clock leaves split, a full reroute from the guides when a pin
   loses its access); its sign-off run ends in SIGNOFF PASS
