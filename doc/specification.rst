@@ -392,7 +392,9 @@ pops all 16 lanes in the same cycle, when every lane shows a beat. Because
 core_clk is 12.5% faster than rx_fclk, the FIFOs never fill: the pop follows
 the write by at most the pointer synchronizer's delay, 2 core cycles plus one
 rx_fclk cycle, about 3 ns, and a slot is rewritten only LANE_FIFO_DEPTH ns
-after it was written. An overflow is an assertion failure.
+after it was written. An overflow is an assertion failure. The lanes also
+work with a slower forwarded clock, as from a PHY at a reduced rate, and then
+still pop every beat once and in order.
 
 Receive link and decode
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1161,7 +1161,8 @@ module ccm_tb;
         check_rest_registers(1'b0);
     endtask
 
-    // Offset clocks at line rate, late bring-up, partner restart
+    // Offset clocks at line rate, late bring-up, partner restart, slower
+    // receive clocks
     task automatic run_link();
         longint activations;
         longint activations_all [PORTS];
@@ -1220,6 +1221,12 @@ module ccm_tb;
         clock_ppm[CLOCK_RX + 3] = 400.0;
         clock_ppm[CLOCK_TX + 0] = -500.0;
         #(3000.0);
+
+        // Every receive clock at 800 MHz, as from a PHY at a reduced rate
+        for (int port = 0; port < PORTS; port++) begin
+            clock_ppm[CLOCK_RX + port] = 250000.0;
+        end
+        #(800.0);
         drain(8000.0);
         check_rest_registers(1'b0);
     endtask

@@ -72,13 +72,32 @@ Figures name the run that made them (runs/README.rst).
   their own bad inputs (`make unit-cases`). Nine planted faults of the
   tracker were rebased onto the new reservation code, each shown equal to
   its old fault in random runs. Six mutants of CI's draw on 1308a2c
-  survived. By analysis, and for four of them by runs of the mutant (no
-  proof): the ring's served flag stuck at 0 is equivalent; a mesh-in line stage's flush
-  constant and the shared-pool grant condition change nothing at the pins;
-  a write arbiter's favoured update and a receive lane's write count change
-  only timing that the specification leaves free; the reservation's waiter
-  order bit differed only once an age stamp had wrapped, and that logic is
-  gone. None of the other five has a better test yet.
+  survived. The receive lane's write count (bit 2 of its increment stuck
+  at 1) makes the Gray write pointer run ahead of the beats written. At
+  1.0 GHz this only brings pops forward, but with a slower forwarded clock
+  slots are read before they are written, so the link run now ends with
+  every receive clock at 800 MHz and catches it
+  (tests/cases/bench_rx_count_skips.patch). The reservation's waiter order
+  bit differed only once an age stamp had wrapped, and that logic is gone.
+  Three are equivalent at the block's pins by argument, and all ten runs
+  give the same logs with each applied by hand (no proof). With the ring's
+  served flag stuck at 0, the top registers perform a second access in the
+  cycle after the first, which the ring node no longer samples and which
+  writes SCRATCH with the same data. With a mesh-in line stage's flush
+  constant inverted, the stage offers a stale high half while its port's
+  link is down, and the partition takes and drops it, so mesh_in_ready
+  rises in the same cycle. The shared-pool grant condition matters only
+  when one shared line is left and a grant has a candidate line, which
+  needs a port under its floor, but the other three ports then hold about
+  200 lines at most (64 each and a few on their way to mesh out), which
+  leaves more than 30 shared. A write arbiter's favoured update lets port 0
+  write first into one data SRAM. Every half still waits at most the three
+  cycles that the specification allows, because no port writes the same
+  half SRAM twice in four cycles, so only a line's arrival at mesh out moves
+  by a cycle, which the specification leaves free. These four stay as
+  survivors. A mutant run in a checkout of 624cda2 with the new link run
+  (`signoff run --only mutants`) caught 26 of 30 in the all draw and 19 of
+  20 in the control draw.
 - Oldest first: the reservation orders its waiting heads by arrival marks
   rather than by 7-bit age stamps, so the rule of the specification holds
   however long a head waits. The run `age_wrap`, in which port 0's
