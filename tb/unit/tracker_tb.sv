@@ -703,6 +703,8 @@ module tracker_tb;
 
     // Tracker full: ports 1 to 3 at their floor, port 0 holding the rest
     task automatic fill_tracker();
+        longint start;
+        start = cycle;
         hold_completions = 1'b1;
         send_limit[0] = sent_new[0] + ENTRIES - 3 * FLOOR;
         for (int p = 1; p < 4; p++) begin
@@ -714,7 +716,7 @@ module tracker_tb;
             fail($sformatf("tracker not full after the fill, %0d free", tracker_free));
         end
         for (int p = 0; p < 4; p++) begin
-            if (count_answers(p, KIND_RETRY, 0) != 0) begin
+            if (count_answers(p, KIND_RETRY, start) != 0) begin
                 fail($sformatf("port %0d retried during the fill", p));
             end
         end
@@ -892,6 +894,136 @@ module tracker_tb;
             fail("port 1 not granted after a port 0 free");
         end
 
+        release_completions();
+        wait_idle(5000);
+        check_quiet();
+
+        oldest_retried_together();
+    endtask
+
+    // Both ports of a pair are retried in one cycle, while a free of an odd
+    // port entry brings that port under its floor, at offsets around that
+    // cycle. When the free comes in the decision cycle, the odd requester is
+    // reserved as it joins its FIFO. The even requester retried with it is
+    // still older than any later odd one, so after a first even waiter the
+    // grants go even, even, odd.
+    task automatic oldest_retried_together();
+        int reached [2] = '{default: 0};
+        fill_tracker();
+
+        for (int pair = 0; pair < 2; pair++) begin
+            int even;
+            int odd;
+            even = 2 * pair;
+            odd = even + 1;
+            for (int offset = 0; offset < 8; offset++) begin
+                int expect_port [3];
+                logic [9:0] expect_tag [3];
+                int grant_port [$];
+                logic [9:0] grant_tag [$];
+                int refill;
+                longint start;
+
+                // First waiter, on the even port
+                send_one(even);
+                expect_port[0] = even;
+                expect_tag[0] = send_queue[even][$].tag;
+                step(10);
+
+                // Even and odd requests of one pair around the odd free
+                own_new_cycles.delete();
+                decisions.delete();
+                complete_port(odd, 1);
+                step(offset);
+                send_one(even);
+                send_one(odd);
+                expect_port[1] = even;
+                expect_tag[1] = send_queue[even][$].tag;
+                step(40);
+
+                // Both retried in the cycle of the own-port reservation
+                foreach (own_new_cycles[i]) begin
+                    int even_retried;
+                    int odd_retried;
+                    even_retried = 0;
+                    odd_retried = 0;
+                    foreach (decisions[k]) begin
+                        if (decisions[k].cycle == own_new_cycles[i] && !decisions[k].accept) begin
+                            if (decisions[k].port == even) begin
+                                even_retried++;
+                            end
+                            if (decisions[k].port == odd) begin
+                                odd_retried++;
+                            end
+                        end
+                    end
+                    if (even_retried == 1 && odd_retried == 1) begin
+                        reached[pair]++;
+                    end
+                end
+
+                // A later odd waiter
+                send_one(odd);
+                expect_port[2] = odd;
+                expect_tag[2] = send_queue[odd][$].tag;
+                step(20);
+                if (int'(retry_waiting) != 3 || reservations != 0 || tracker_free != 0) begin
+                    fail($sformatf("ports %0d and %0d offset %0d: %0d waiting, %0d reserved, %0d free", even, odd,
+                                   offset, retry_waiting, reservations, tracker_free));
+                end
+
+                // Port 0 entries above the floor go to the oldest
+                start = cycle;
+                for (int i = 0; i < 3; i++) begin
+                    complete_port(0, 1);
+                    step(20);
+                end
+                foreach (answer_log[i]) begin
+                    if (answer_log[i].cycle >= start && answer_log[i].kind == KIND_GRANT) begin
+                        grant_port.push_back(answer_log[i].port);
+                        grant_tag.push_back(10'(answer_log[i].tag));
+                    end
+                end
+                if (grant_port.size() != 3) begin
+                    fail($sformatf("ports %0d and %0d offset %0d: %0d grants, expected 3", even, odd, offset,
+                                   grant_port.size()));
+                end else begin
+                    for (int i = 0; i < 3; i++) begin
+                        if (grant_port[i] != expect_port[i] || grant_tag[i] != expect_tag[i]) begin
+                            fail($sformatf("ports %0d and %0d offset %0d: grant %0d went to port %0d tag %0d, oldest was port %0d tag %0d",
+                                           even, odd, offset, i, grant_port[i], grant_tag[i], expect_port[i],
+                                           expect_tag[i]));
+                        end
+                    end
+                end
+
+                // Back to a full tracker with both ports at their floors
+                complete_port(odd, 1);
+                refill = 1;
+                if (even != 0) begin
+                    complete_port(even, 2);
+                    refill = 3;
+                end
+                step(20);
+                for (int i = 0; i < refill; i++) begin
+                    send_one(0);
+                    step(6);
+                end
+                step(20);
+                if (tracker_free != 0 || retry_waiting != 0 || reservations != 0) begin
+                    fail($sformatf("ports %0d and %0d offset %0d: not full again, %0d free", even, odd, offset,
+                                   tracker_free));
+                end
+            end
+        end
+
+        for (int pair = 0; pair < 2; pair++) begin
+            if (reached[pair] == 0) begin
+                fail($sformatf("ports %0d and %0d were never retried in the cycle of an own-port reservation",
+                               2 * pair, 2 * pair + 1));
+            end
+        end
+        $display("pairs retried in the cycle of an own-port reservation: %0d and %0d", reached[0], reached[1]);
         release_completions();
         wait_idle(5000);
         check_quiet();

@@ -104,7 +104,14 @@ Figures name the run that made them (runs/README.rst).
   requesters wait while port 3 cycles 80 retried requesters through its
   floor, failed on the stamps and now passes, listed in tb/runs.txt.
   In random runs of the unit the old and new reservation gave the same
-  outputs in every cycle until a waiting head was 63 stamps old.
+  outputs in every cycle until a waiting head was 63 stamps old. A planted
+  fault in the marks (a mark starting set when the other port has no
+  waiter, tests/cases/tracker_tb__order_mark_set_without_waiter.patch) is
+  caught by the tracker unit bench's `oldest` test, which sends both
+  requesters of a pair in the cycle in which the odd one is queued and
+  reserved at once. No run of the top bench catches it, including three
+  more seeds of tracker, retry_stall and age_wrap: a listed weakness of the
+  top bench.
 - Partition: routed, with the ECO stage (extraction in a session of its
   own, slow clock leaves split, a full reroute from the guides when a pin
   loses its access); its sign-off run ends in SIGNOFF PASS
