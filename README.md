@@ -17,8 +17,9 @@ clock tree (2026-12-25-top-cts-4, -129.9 ps of setup at the slow corner on
 the RTL before the latest changes). Its first detailed route, without
 timing repair, was stopped at 70% of its first round with 119,260
 violations, because its memory was heading past the machine's
-(2026-12-25-top-route-1). The RTL is not frozen. What
-is open is listed under *Status* and in signoff/pending.
+(2026-12-25-top-route-1). The RTL is frozen at commit ab91b53: a later
+change needs a reason from a report, a review or a failing test. What is
+open is listed under *Status* and in signoff/pending.
 
 ## Targets and results
 
@@ -63,10 +64,11 @@ Figures name the run that made them (runs/README.rst).
   read multiplexer ORs the banks from the east end of the bank row, which
   took a fifth off the top's overflow (9d750b8); the credit reservation
   keeps its compares in registers and registers its late inputs itself,
-  130 ps more slack at the synthesis measure (1308a2c). The RTL is not
-  frozen: the reservation's late paths have 335 to 365 ps of slack at the
-  synthesis measure against the 450 ps aimed at, and the top has not been
-  placed with commit 1308a2c.
+  130 ps more slack at the synthesis measure (1308a2c), and orders its
+  waiting heads by arrival marks (ab91b53, below). RTL freeze is declared
+  at commit ab91b53. The reservation's late paths have 335 to 365 ps of
+  slack at the synthesis measure, against the 450 ps aimed at, which the
+  top's routed timing will judge.
 - Testbench: eleven self-checking runs against a reference model, all
   passing, with planted faults that each run must catch; unit benches with
   their own bad inputs (`make unit-cases`). Nine planted faults of the
@@ -139,7 +141,7 @@ Figures name the run that made them (runs/README.rst).
 - Not yet done: the top's detailed route, GDS and sign-off run, flat timing on extracted netlists,
   the top's IR drop at the chip's feed points (the sources in
   signoff/ccm_top.toml are taken from the 1.8:1 outline's power grid with
-  scripts/power_sources.tcl), and RTL freeze.
+  scripts/power_sources.tcl).
 
 ## Using the repository
 
