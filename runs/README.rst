@@ -17,6 +17,15 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-25-top-placement-10
+     - ccm_top
+     - placement through make on the frozen RTL (ab91b53), 40 um bank channels, 8 threads, 2,727 s
+     - core_clk -53.9 (mesh_out_ready into the mesh-out register's taken flag, 10 levels)
+     - -543 (33 endpoints)
+     - -35.3 with ideal clocks (543 endpoints)
+     - 216,249 without rounds at the top's new adjustments (probe)
+     - not routed
+     - 126,596 cells, 16,430.5, 60.1%
    * - 2026-12-25-top-grt-rounds
      - ccm_top
      - global route of placement 9 with adjustments of 0.3 (M2), 0.25 (M3) and 0.15 above, ten rounds (scratch, 4 threads, 2,521 s)

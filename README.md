@@ -8,7 +8,7 @@ socket's mesh completes them, buffers incoming data lines until the mesh
 takes them, and keeps the credits on every link and toward the mesh. The link
 partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 
-![ccm_top after placement (2026-12-25-top-placement-8), partitions and SRAMs in grey](runs/ccm_top_placed.png)
+![ccm_top after placement (2026-12-25-top-placement-10), partitions and SRAMs in grey](runs/ccm_top_placed_10.png)
 
 The design is **not signed off**. The partition `ccm_port` is routed to
 GDS and signed off: its sign-off run of 2026-12-25-port-route-7 ends in
@@ -31,7 +31,7 @@ Figures name the run that made them (runs/README.rst).
 | ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,453 | 2026-12-23-ci-flow |
 | ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | 98,421 | 2026-12-25-top-placement-5, see the specification's "Cell counts" |
 | core_clk setup at placement, ccm_port, SS | WNS no worse than -44 ps | -1.4 ps (1 endpoint) | 2026-12-24-port-route-4 (placement) |
-| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | -50.9 ps (drain_valid into the mesh-out register, 17 levels), 223 endpoints, scratch placement of commit 9d750b8; -123.6 ps through make on the older RTL | 2026-12-25-top-placement-9, 2026-12-25-top-placement-8 |
+| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | -53.9 ps (mesh_out_ready into the mesh-out register, 10 levels), 33 endpoints, -0.54 ns, through make on the frozen RTL | 2026-12-25-top-placement-10 |
 | tx_fclk window, ccm_port | within 120 ps of the falling edge | met routed and extracted, both corners (52.5 ps setup and 51.8 ps hold slack at slow) | 2026-12-24-port-route-5 |
 | tx_fclk window at ccm_top's pins | within 120 ps of the falling edge | +35.5 ps setup at slow after the top's tree, through the partition's rewritten view | 2026-12-25-top-cts-4 |
 | Utilization, ccm_port | 56% | 55.6% routed | 2026-12-25-port-route-7 (sign-off) |
