@@ -17,6 +17,15 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-25-top-cts-5
+     - ccm_top
+     - clock tree, repair and the hold pass at the fast corner alone on placement 10, through make, 1,532 + 269 s
+     - core_clk -81.6 slow, each corner alone (mesh_in_data into its input registers)
+     - -474 (44 endpoints)
+     - fast met; slow -17.3 (79 endpoints, mesh input registers)
+     - not routed
+     - not routed
+     - 6,571 + 234 hold buffers
    * - 2026-12-25-top-placement-10
      - ccm_top
      - placement through make on the frozen RTL (ab91b53), 40 um bank channels, 8 threads, 2,727 s

@@ -37,7 +37,7 @@ Figures name the run that made them (runs/README.rst).
 | Utilization, ccm_port | 56% | 55.6% routed | 2026-12-25-port-route-7 (sign-off) |
 | Utilization, ccm_top | 52% | about 29% of the top's own core: the 1.8:1 outline gives the bus band the height its buses need (specification, Outline) | 2026-12-25-top-placement-8 floorplan |
 | core_clk insertion and skew, ccm_port alone | 600 ps, 100 ps | 375 ps, 134 ps after the tree, slow | 2026-12-24-port-route-2 |
-| core_clk insertion, ccm_top after the tree | 600 ps | not met: registers' mean 670 ps (the tree script's estimate), latest register 748 ps at slow | 2026-12-25-top-cts-4 |
+| core_clk insertion, ccm_top after the tree | 600 ps | not met: 454.9 to 689.0 ps at slow (234.1 ps skew), 271.8 to 415.7 ps at fast; the partitions' own trees span 285 to 402 ps | 2026-12-25-top-cts-5 |
 | rx_fclk insertion and skew, ccm_port | 350 ps, 80 ps | 209 ps, 44 ps after the tree, slow | 2026-12-24-port-route-2 |
 | Receive capture spread, lane and port | 40 ps, 80 ps | 24.6 ps, 39.1 ps routed, slow (16.3, 24.4 fast) | 2026-12-24-port-route-5, `make lane-skew-slow lane-skew-fast` |
 | Mutants, all draw / control draw (ccm_top) | 85% / 70% | 86.7% / 90% (survivors listed under Status) | CI on commit 1308a2c (`signoff run --only lock,design,bench,mutants,coverage`) |
@@ -49,7 +49,7 @@ Figures name the run that made them (runs/README.rst).
 | Mutants, ccm_port's draw | 85% | 86.7% (26 of 30); control draw 90% (18 of 20) | 2026-12-25-port-route-7 (sign-off) |
 | IR drop, ccm_port | 0.8% | 0.27% | 2026-12-25-port-route-7 (sign-off) |
 | core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +1.6 ps setup, +3.9 ps hold | 2026-12-25-port-route-7 |
-| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -129.9 ps setup (2,096 endpoints), -20.5 ps hold (489 endpoints), placement parasitics, each corner alone; -42.9 ps and -51.2 ps on the RTL of 9d750b8 (scratch) | 2026-12-25-top-cts-4, 2026-12-25-top-placement-9 |
+| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -81.6 ps setup at slow (44 endpoints), -17.3 ps hold at slow (79 mesh input registers); fast met, placement parasitics, each corner alone | 2026-12-25-top-cts-5 |
 | core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 26.4 ps; clock slew 55.2 ps | 2026-12-25-port-route-7 (sign-off) |
 | Power, ccm_port, workload at SS | | 14.52 mW | 2026-12-25-port-route-7 (sign-off) |
 | Flat timing, core_clk through the hierarchy, top IR drop | see the specification | not measured (top not routed) | |
