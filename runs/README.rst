@@ -17,6 +17,15 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-25-port-tree-study
+     - ccm_port
+     - the tree stage on the placed partition with -balance_levels and larger clusters (scratch, 4 threads)
+     - -1.5 or met
+     - not compared
+     - not compared
+     - not routed
+     - not routed
+     - not compared
    * - 2026-12-25-top-cts-5
      - ccm_top
      - clock tree, repair and the hold pass at the fast corner alone on placement 10, through make, 1,532 + 269 s
