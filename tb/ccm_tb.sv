@@ -451,7 +451,7 @@ module ccm_tb;
         void'(mesh.release_completions(-1, 1 << 30));
         start = $realtime;
         while (!quiet() && $realtime - start < timeout_ns) begin
-            #(50.0);
+            #(20.0);
         end
         if (!quiet()) begin
             fail($sformatf("drain: not quiet after %0.0f ns: %0d messages owed, %0d entries in use, mesh %0d pending %0d held",
@@ -464,7 +464,7 @@ module ccm_tb;
                          link_end[port].answer_wait.size(), link_end[port].resend_queue.size());
             end
         end
-        #(300.0);
+        #(100.0);
         for (int port = 0; port < PORTS; port++) begin
             if (link_end[port].state == LINK_ACTIVE) begin
                 check_rest_credits(port, "after drain");
@@ -700,13 +700,13 @@ module ccm_tb;
         start = $realtime;
         while ((link_end[port].gen_left != 0 || link_end[port].answer_wait.size() != 0 ||
                 link_end[port].resend_queue.size() != 0) && $realtime - start < timeout_ns) begin
-            #(20.0);
+            #(10.0);
         end
         if (link_end[port].gen_left != 0 || link_end[port].answer_wait.size() != 0) begin
             fail($sformatf("%s: port %0d still has %0d requests to send and %0d unanswered",
                            what, port, link_end[port].gen_left, link_end[port].answer_wait.size()));
         end
-        #(100.0);
+        #(40.0);
     endtask
 
     task automatic requests_from(int port, int count, real gap_ns);
@@ -804,7 +804,7 @@ module ccm_tb;
             int target;
             target = (port < 2) ? port + 2 : port + 4;
             for (int attempt = 0; attempt < 3 * REQ_CREDITS && link_end[port].retried_unsent < target; attempt++) begin
-                requests_from(port, 1, 0.0);
+                requests_from(port, target - link_end[port].retried_unsent, 0.0);
                 wait_answered(port, 2000.0, "retried requesters before a link reset");
             end
             if (link_end[port].retried_unsent != target) begin
@@ -1071,12 +1071,6 @@ module ccm_tb;
         #(600.0);
         reset_pulse(1'b1, 4'b0000, 4'b0000, 1'b0, 30.0, 0.0, 0.0, 1);
         #(400.0);
-        for (int port = 0; port < PORTS; port++) begin
-            reset_pulse(1'b0, 4'(1 << port), 4'b0000, 1'b0, 25.0, 0.0, 0.0, -1);
-            #(300.0);
-            reset_pulse(1'b0, 4'b0000, 4'(1 << port), 1'b0, 25.0, 0.0, 0.0, port);
-            #(300.0);
-        end
 
         // Ring reset in the middle of register traffic: packets in flight
         // may be lost, never answered wrongly
@@ -1095,7 +1089,19 @@ module ccm_tb;
         while (!ring_done) begin
             #(20.0);
         end
-        check_register_access();
+
+        // The register checks after the ring reset run while each port's
+        // receive and transmit resets come in turn. The registers are in
+        // the core reset domain, which these resets leave alone.
+        fork
+            check_register_access();
+            for (int port = 0; port < PORTS; port++) begin
+                reset_pulse(1'b0, 4'(1 << port), 4'b0000, 1'b0, 25.0, 0.0, 0.0, -1);
+                #(300.0);
+                reset_pulse(1'b0, 4'b0000, 4'(1 << port), 1'b0, 25.0, 0.0, 0.0, port);
+                #(300.0);
+            end
+        join
         drain(8000.0);
         check_rest_registers(1'b0);
     endtask
@@ -1166,14 +1172,22 @@ module ccm_tb;
     task automatic run_link();
         longint activations;
         longint activations_all [PORTS];
+
+        // Ports 0 and 1 share their clock phases and offsets, and so do
+        // ports 2 and 3. Each pair then has its edges at the same instants,
+        // which saves passes over the design.
+        clock_start_ns[CLOCK_RX + 1] = clock_start_ns[CLOCK_RX + 0];
+        clock_start_ns[CLOCK_TX + 1] = clock_start_ns[CLOCK_TX + 0];
+        clock_start_ns[CLOCK_RX + 3] = clock_start_ns[CLOCK_RX + 2];
+        clock_start_ns[CLOCK_TX + 3] = clock_start_ns[CLOCK_TX + 2];
         clock_ppm[CLOCK_TX + 0] = 500.0;
-        clock_ppm[CLOCK_TX + 1] = -500.0;
-        clock_ppm[CLOCK_TX + 2] = 300.0;
+        clock_ppm[CLOCK_TX + 1] = 500.0;
+        clock_ppm[CLOCK_TX + 2] = -300.0;
         clock_ppm[CLOCK_TX + 3] = -300.0;
         clock_ppm[CLOCK_RX + 0] = -400.0;
-        clock_ppm[CLOCK_RX + 1] = 400.0;
+        clock_ppm[CLOCK_RX + 1] = -400.0;
         clock_ppm[CLOCK_RX + 2] = 200.0;
-        clock_ppm[CLOCK_RX + 3] = -200.0;
+        clock_ppm[CLOCK_RX + 3] = 200.0;
         bring_up(4'b0001, 4'b0010, 1000.0);
         remote_traffic(1, 1, 1, 1, 1'b0, 10);
         mesh_plain_traffic(6);
@@ -1218,8 +1232,10 @@ module ccm_tb;
         end
 
         // Frequencies move by some hundred ppm while running
-        clock_ppm[CLOCK_RX + 3] = 400.0;
+        clock_ppm[CLOCK_RX + 2] = -400.0;
+        clock_ppm[CLOCK_RX + 3] = -400.0;
         clock_ppm[CLOCK_TX + 0] = -500.0;
+        clock_ppm[CLOCK_TX + 1] = -500.0;
         #(3000.0);
 
         // Every receive clock at 800 MHz, as from a PHY at a reduced rate

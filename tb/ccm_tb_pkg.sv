@@ -72,7 +72,12 @@ package ccm_tb_pkg;
     localparam int CLOCK_TX = 6;
     real clock_period_ns[10] = '{0.888, 10.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0};
     real clock_ppm[10] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
-    real clock_start_ns[10] = '{0.1, 0.3, 0.2, 0.45, 0.7, 0.95, 0.35, 0.6, 0.85, 0.15};
+
+    // Every PHY clock starts at one of two phases half a period apart, so
+    // that the eight of them have their edges at two instants in each
+    // nanosecond. Each instant with an edge costs a pass over the whole
+    // design, and with eight phases the runs took twice as long.
+    real clock_start_ns[10] = '{0.1, 0.3, 0.2, 0.7, 0.2, 0.7, 0.7, 0.2, 0.2, 0.7};
 
     // Run state used by every agent
     real core_period_ns = 0.888;

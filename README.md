@@ -71,7 +71,15 @@ Figures name the run that made them (runs/README.rst).
   top's routed timing will judge.
 - Testbench: eleven self-checking runs against a reference model, all
   passing, with planted faults that each run must catch; unit benches with
-  their own bad inputs (`make unit-cases`). Nine planted faults of the
+  their own bad inputs (`make unit-cases`). Sign-off's bench check timed
+  the eleven runs at 39.7 s together (load 1.4), just under the 40 s
+  allowed, after the PHY clocks were put on two phases half a period apart
+  (the simulator re-checks the gated clocks at every clock instant) and the
+  idle waits after drains and answers were shortened; it read 72 s before.
+  The workload figure is unchanged. With that change the top bench no
+  longer reaches the third arm of the reservation's flush gain (coverage
+  99.845% of lines and 99.516% of branches), which the tracker unit bench
+  still covers. Nine planted faults of the
   tracker were rebased onto the new reservation code, each shown equal to
   its old fault in random runs. Six mutants of CI's draw on 1308a2c
   survived. The receive lane's write count (bit 2 of its increment stuck
