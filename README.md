@@ -12,11 +12,11 @@ partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 
 The design is **not signed off**. The partition `ccm_port` is routed to
 GDS and signed off: its sign-off run of 2026-12-25-port-route-7 ends in
-SIGNOFF PASS (26 groups). The top is placed on a 1.8:1 outline and has a
-clock tree (2026-12-25-top-cts-4, -129.9 ps of setup at the slow corner on
-the RTL before the latest changes). Its first detailed route, without
-timing repair, was stopped at 70% of its first round with 119,260
-violations, because its memory was heading past the machine's
+SIGNOFF PASS (26 groups). The top is placed on the frozen RTL and has a
+clock tree (2026-12-25-top-cts-5, -81.6 ps of setup at the slow corner over
+44 endpoints). It has no detailed route yet: its first detailed round, on an
+older placement with 120,348 units of global-route overflow, was stopped at
+70% with 119,260 violations as its memory headed past the machine's
 (2026-12-25-top-route-1). The RTL is frozen at commit ab91b53: a later
 change needs a reason from a report, a review or a failing test. What is
 open is listed under *Status* and in signoff/pending.
@@ -128,18 +128,26 @@ Figures name the run that made them (runs/README.rst).
   (2026-12-25-port-route-7). Its timing views now carry tx_fclk as an
   inverting arc from tx_clk (the view writer gave it a negative delay),
   which made the top's transmit window read as in the partition.
-- Top: placed with the partition's routed views on a 1.8:1 outline, which
-  took a third off the global-route overflow of the 2:1 outline
-  (2026-12-25-top-placement-8). The overflow lies along the bank row, from
-  the data buffer's read and write buses crossing the back-to-back SRAM
-  pairs, and along the partitions' north edges. Global route of the tree's
-  database with five rip-up rounds leaves 120,348 units of overflow, and
-  the first detailed round reached 70% with 119,260 violations and 35.6 GB
-  before it was stopped. The top needs a global route nearly free of
-  overflow before it can be detail-routed.
-- Insertion of core_clk at the top is over 600 ps, and hold at the fast
-  corner fails after the top's tree on flops with gated clocks, which the
-  tree step's hold repair with both corners loaded does not see.
+- Top: placed through make on the frozen RTL with 40 um bank channels,
+  -53.9 ps over 33 endpoints at the slow corner with ideal clocks
+  (2026-12-25-top-placement-10), and given its tree with a hold pass at
+  the fast corner alone (2026-12-25-top-cts-5): -81.6 ps setup over 44
+  endpoints at slow, fast corner met, and 79 mesh input registers missing
+  hold at the slow corner by up to 17.3 ps, which the ECO stage is to mend.
+  The earlier global routes left 120,348 units of overflow with the
+  partition's layer adjustments. The top's own cells stand at about 30%
+  beside the partitions, so the top now leaves 30% of M2 and 15% of the
+  upper layers to pins and vias and runs up to 20 rip-up rounds: on
+  placement 9 ten such rounds left 13,055 units, all in the bank row
+  (2026-12-25-top-grt-rounds). Turning the bank SRAMs to face the band
+  raised the overflow instead (2026-12-25-top-bank-turned). The global
+  route of placement 10 with these settings was still in its rounds when
+  this was written, so the top has no detailed route yet.
+- Insertion of core_clk at the top is over 600 ps (689 ps at slow) and
+  its skew over 100 ps. The partition's own tree spans 277 to 384 ps behind
+  its pin, from the clock pin at its north edge to the transmit lanes at
+  its south edge, and -balance_levels or larger clusters did not change it
+  (2026-12-25-port-tree-study).
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
   1308a2c and 624cda2 (`make ci`, 8 of 8) in 38 and 32 minutes on a
   machine shared with the flow.
