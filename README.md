@@ -40,8 +40,8 @@ Figures name the run that made them (runs/README.rst).
 | core_clk insertion, ccm_top after the tree | 600 ps | not met: 454.9 to 689.0 ps at slow (234.1 ps skew), 271.8 to 415.7 ps at fast; the partitions' own trees span 285 to 402 ps | 2026-12-25-top-cts-5 |
 | rx_fclk insertion and skew, ccm_port | 350 ps, 80 ps | 209 ps, 44 ps after the tree, slow | 2026-12-24-port-route-2 |
 | Receive capture spread, lane and port | 40 ps, 80 ps | 24.6 ps, 39.1 ps routed, slow (16.3, 24.4 fast) | 2026-12-24-port-route-5, `make lane-skew-slow lane-skew-fast` |
-| Mutants, all draw / control draw (ccm_top) | 85% / 70% | 86.7% / 90% (survivors listed under Status) | CI on commit 1308a2c (`signoff run --only lock,design,bench,mutants,coverage`) |
-| Coverage, lines / branches | 90% / 90% | 99.92% / 99.52% (ccm_top) | CI on commit 1308a2c |
+| Mutants, all draw / control draw (ccm_top) | 85% / 70% | 90% (27 of 30) / 95% (19 of 20); survivors argued under Status | CI on commit 94b5537 (`signoff run --only lock,design,bench,mutants,coverage`) |
+| Coverage, lines / branches | 90% / 90% | 99.845% / 99.516% (ccm_top) | CI on commit 94b5537 |
 | Scan flush, every chain | all chains shift | ccm_port 6 of 6, ccm_top 29 of 29 (netlists after the scan stage) | `tb/scan/run_scan_flush.sh` |
 | Four-state reset check | no control output unknown | 0 unknown at both levels | `make xcheck` |
 | Protocol model check | no error, each under 5 minutes | pass | `make model` |
@@ -71,11 +71,13 @@ Figures name the run that made them (runs/README.rst).
   top's routed timing will judge.
 - Testbench: eleven self-checking runs against a reference model, all
   passing, with planted faults that each run must catch; unit benches with
-  their own bad inputs (`make unit-cases`). Sign-off's bench check timed
-  the eleven runs at 39.7 s together (load 1.4), just under the 40 s
-  allowed, after the PHY clocks were put on two phases half a period apart
-  (the simulator re-checks the gated clocks at every clock instant) and the
-  idle waits after drains and answers were shortened; it read 72 s before.
+  their own bad inputs (`make unit-cases`). The PHY clocks now run on two
+  phases half a period apart, since the simulator re-checks the gated
+  clocks at every clock instant, and the idle waits after drains and
+  answers are shorter. Sign-off's bench check then timed the eleven runs
+  at 39.7 s together at a load of 1.4, against 72 s before, and at 46.5 s
+  in CI on commit 94b5537 beside the top's global route. The 40 s allowed
+  is therefore met only on a quiet machine.
   The workload figure is unchanged. With that change the top bench no
   longer reaches the third arm of the reservation's flush gain (coverage
   99.845% of lines and 99.516% of branches), which the tracker unit bench
@@ -105,9 +107,8 @@ Figures name the run that made them (runs/README.rst).
   cycles that the specification allows, because no port writes the same
   half SRAM twice in four cycles, so only a line's arrival at mesh out moves
   by a cycle, which the specification leaves free. These four stay as
-  survivors. A mutant run in a checkout of 624cda2 with the new link run
-  (`signoff run --only mutants`) caught 26 of 30 in the all draw and 19 of
-  20 in the control draw.
+  survivors. CI on commit 94b5537 caught 27 of 30 in the all draw and 19
+  of 20 in the control draw, these four being the survivors.
 - Oldest first: the reservation orders its waiting heads by arrival marks
   rather than by 7-bit age stamps, so the rule of the specification holds
   however long a head waits. The run `age_wrap`, in which port 0's
@@ -149,7 +150,7 @@ Figures name the run that made them (runs/README.rst).
   its south edge, and -balance_levels or larger clusters did not change it
   (2026-12-25-port-tree-study).
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
-  1308a2c and 624cda2 (`make ci`, 8 of 8) in 38 and 32 minutes on a
+  a286bed and 94b5537 (`make ci`, 8 of 8) in 39 and 31 minutes on a
   machine shared with the flow.
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
