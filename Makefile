@@ -261,7 +261,7 @@ TOP_ROUTED := PORT_VIEWS=$(TOP_VIEWS_DIR)
 
 $(T)/place.hash: $(T)/scan.hash $(TOP_VIEWS_DIR)/ccm_port.lef FORCE
 	$(call update_hash,$@,$(T)/scan.hash $(TOP_VIEWS_HASH) $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/place.tcl \
-	    constraints/ccm_top.func.sdc)
+	    flow/scripts/write_mux_place.tcl constraints/ccm_top.func.sdc)
 $(T)/3_place.odb: $(T)/place.hash $(T)/2_3_scan.odb
 	$(call openroad_stage,ccm_top,place.tcl,3_place,$(TOP_ROUTED))
 

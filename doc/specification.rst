@@ -867,8 +867,9 @@ launch flops fit along its south edge. The top's width is set by the row of
 four partitions, six 6 um channels and the 46 um tracker column between
 u_port1 and u_port2. Its height is the 2 um strip of top rows under the
 partitions, the partitions, a band for the four buses, the crossbar and the
-mesh interface, the bank row and a 2 um strip of top rows north of it. The
-strips hold the buffers of the PHY and mesh pins. The band is at least 31
+mesh interface, the bank row, a 10 um routing strip and a 2 um strip of top
+rows north of it. The strips of rows hold the buffers of the PHY and mesh
+pins. The band is at least 31
 um, and the outline is made at least 1/1.8 as tall as it is wide, with all
 the extra height in the band. The four partitions' buses run east-west
 through it, and at 31 um their horizontal demand was 118% of M2 and 82% of
@@ -888,6 +889,23 @@ to face the band with their pins put the same wires and multiplexers into
 the strip under the row and raised the overflow by a third or more
 (2026-12-25-top-bank-turned).
 The row ends at the 25 x 25 um keep-out in the north-east corner.
+
+An SRAM blocks M1 to M4, so only M6 runs east-west across the bank row, about
+400 tracks over an SRAM's height. On placement 10
+(2026-12-25-top-placement-10), 1,378 nets crossed the first back-to-back
+pair within the row: 417 of them the banks' read chain, and 740
+the repair buffers of the ports' staged halves, which had been routed from
+channel to channel because the write multiplexers sat in the channels beside
+the SRAM pins. Two changes follow from this. The 10 um strip between the
+SRAMs' north edge and the north strip has no rows, so that every layer there
+carries the row's east-west buses. Each bank's write multiplexers (one 4:1
+AND-OR per data bit, 1,024 cells a bank) are placed by the flow in the band
+under the bank's channel, three bits of each SRAM a row over 86 rows, so that
+the ports' staged halves run east-west through the band at different heights
+and only the bank's own 512 bits go up its channel. In 30 rows the same
+multiplexers put the staged halves' trunks into one strip, which overflowed
+(2026-12-26-top-write-mux).
+
 PHY pins are on the partitions' south edges on M5 in lane order, with each
 port's clock pins in the middle of its span. Mesh pins are on the north
 edge, packed at 0.2 um a pin west of the keep-out, with mesh_out_valid,

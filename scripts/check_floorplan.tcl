@@ -217,7 +217,7 @@ if {$level eq "ccm_top"} {
         expect {$lorient eq "MY" && $horient eq "R0"} "bank $bank is $lorient $horient, not a mirrored pair"
         expect {abs([um [expr {$hx0 - $lx1}]] - $bank_channel) < 0.3} \
             "bank $bank channel is [um [expr {$hx0 - $lx1}]] um, not $bank_channel"
-        set strip [expr {round($north_strip * $dbu) + $row}]
+        set strip [expr {round(($north_strip + $bank_route_gap) * $dbu) + $row}]
         expect {[$core yMax] - $ly1 <= $strip && [$core yMax] - $hy1 <= $strip} "bank $bank is not on the north edge"
         expect {$lx0 >= $previous_east} "bank $bank is not east of bank [expr {$bank - 1}]"
         set previous_east $hx1

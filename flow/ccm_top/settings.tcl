@@ -17,6 +17,8 @@ set macro_row_halo {2.0 0.54}
 set partition_channel 6.0
 set south_strip 2.0
 set north_strip 2.0
+# Routing strip without rows between the bank row and the north strip
+set bank_route_gap 10.0
 # Band between the partitions and the bank row for the four buses, the
 # crossbar and the mesh interface
 set bus_band 31.0
@@ -32,6 +34,13 @@ set keepout_size 25.0
 
 # Scan chains of the top's own flops, numbered as at the ports
 set scan_chains {24 core_clk 25 core_clk 26 core_clk 27 core_clk 28 ring_clk}
+
+# The data buffer's write multiplexers: found this many levels behind the
+# SRAMs' data pins, set in this many rows under their bank's channel, this
+# far below the SRAMs
+set write_mux_depth 3
+set write_mux_rows 120
+set write_mux_gap 1.0
 
 # Placement. The top's own area is at about 35%, so the cells spread below
 # the 0.58 that had packed them along the partitions' edges.

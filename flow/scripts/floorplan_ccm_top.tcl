@@ -32,7 +32,7 @@ set core_width [snap $core_width $site_width]
 # Height: the utilization target, the stack of strips, partitions, bus band
 # and bank row, or the outline's aspect, whichever is tallest. Any height
 # above the stack widens the bus band, which carries the four buses.
-set stack_height [expr {round(($south_strip + $bus_band + $north_strip) * $dbu) + $port_height + $bank_height}]
+set stack_height [expr {round(($south_strip + $bus_band + $bank_route_gap + $north_strip) * $dbu) + $port_height + $bank_height}]
 set core_height [expr {max($stack_height, $total_area / $core_width, $core_width / $die_aspect)}]
 set core_height [snap $core_height $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]

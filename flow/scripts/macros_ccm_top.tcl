@@ -47,7 +47,7 @@ place_at [instance_of *u_tracker*u_sram_odd*] [expr {$column_x + $column_width -
 # pair, low half west and high half east, whose pins face the shared channel.
 set keepout [expr {round($keepout_size * $dbu)}]
 set bank_pair_width [expr {2 * $bank_width + round($bank_channel * $dbu)}]
-set bank_y [expr {[$core yMax] - round($north_strip * $dbu) - $bank_height}]
+set bank_y [expr {[$core yMax] - round(($north_strip + $bank_route_gap) * $dbu) - $bank_height}]
 # Each macro starts on the next site east of the one before, so the row
 # keeps one site per macro in hand for rounding.
 proc next_site {x} {
@@ -63,6 +63,22 @@ foreach bank {0 1 2 3} {
     place_at $high [next_site $x] $bank_y R0
     set x [[[$block findInst $high] getBBox] xMax]
 }
+
+# Routing strip over the bank row: no rows between the SRAMs' north edge and
+# the north strip, so that every layer there carries the row's east-west
+# buses, which only M6 can take across an SRAM
+set gap_bottom [expr {$bank_y + $bank_height}]
+set gap_top [expr {$gap_bottom + round($bank_route_gap * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $gap_bottom && [$box yMax] <= $gap_top} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts [format "Routing strip over the bank row: %.2f to %.2f um, %d rows removed" \
+    [expr {double($gap_bottom) / $dbu}] [expr {double($gap_top) / $dbu}] $removed]
 
 # Keep-out at the north-east corner, empty of cells and wires
 set keepout_box [list [expr {[$die xMax] - $keepout}] [expr {[$die yMax] - $keepout}] [$die xMax] [$die yMax]]

@@ -60,6 +60,14 @@ if {[info exists scan_enable_bin]} {
 # Every port gets its own buffer
 buffer_ports
 
+# The top's write multiplexers in rows under their bank channels
+set write_mux_names {}
+if {[info exists write_mux_rows]} {
+    source flow/scripts/write_mux_place.tcl
+    set write_mux_names [lmap inst [place_write_muxes] {$inst getName}]
+    puts "Write multiplexers: [llength $write_mux_names] cells placed"
+}
+
 set routability [expr {$place_routability ? "-routability_driven" : ""}]
 set reweight [expr {[info exists place_timing_reweight] ? [list -timing_driven_net_reweight_overflow $place_timing_reweight] : ""}]
 global_placement -timing_driven {*}$routability {*}$reweight -density $place_density -pad_left 1 -pad_right 1
@@ -70,6 +78,12 @@ repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -sequence "
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach name $write_mux_names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 optimize_mirroring
 check_placement -verbose
 
