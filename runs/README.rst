@@ -17,6 +17,33 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-26-top-write-mux
+     - ccm_top
+     - placement 11 and its tree through make (write multiplexers under the bank channels, routing strip over the bank row)
+     - -38.1 placed; -21.0 after the tree
+     - -162 placed; -571 after the tree
+     - met at both corners after the tree
+     - 210,780 without rounds
+     - not routed
+     - not compared
+   * - 2026-12-26-top-grt-20
+     - ccm_top
+     - global route of placement 10 with 20 rip-up rounds (make, 13,875 s)
+     - -2,675.3
+     - -3,046,016
+     - -794.8 ps (6,157), both corners loaded
+     - 64,487
+     - not routed
+     - not compared
+   * - 2026-12-26-port-tree-trunk
+     - ccm_port
+     - the tree stage with a trunk of the partition's own (scratch, 4 threads, not kept)
+     - -4.2
+     - -9.8
+     - met at both corners
+     - not routed
+     - not routed
+     - not compared
    * - 2026-12-25-port-tree-study
      - ccm_port
      - the tree stage on the placed partition with -balance_levels and larger clusters (scratch, 4 threads)

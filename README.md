@@ -8,16 +8,18 @@ socket's mesh completes them, buffers incoming data lines until the mesh
 takes them, and keeps the credits on every link and toward the mesh. The link
 partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 
-![ccm_top after placement (2026-12-25-top-placement-10), partitions and SRAMs in grey](runs/ccm_top_placed_10.png)
+![ccm_top after placement (2026-12-26-top-write-mux), SRAMs in grey](runs/ccm_top_placed_11.png)
 
 The design is **not signed off**. The partition `ccm_port` is routed to
 GDS and signed off: its sign-off run of 2026-12-25-port-route-7 ends in
-SIGNOFF PASS (26 groups). The top is placed on the frozen RTL and has a
-clock tree (2026-12-25-top-cts-5, -81.6 ps of setup at the slow corner over
-44 endpoints). It has no detailed route yet: its first detailed round, on an
-older placement with 120,348 units of global-route overflow, was stopped at
-70% with 119,260 violations as its memory headed past the machine's
-(2026-12-25-top-route-1). The RTL is frozen at commit ab91b53: a later
+SIGNOFF PASS (26 groups). The top is placed on the frozen RTL with its
+write multiplexers under the bank channels and a routing strip over the
+bank row, and has a clock tree (2026-12-26-top-write-mux: -21.0 ps of
+setup at the slow corner over 65 endpoints, hold met at both corners). It
+has no detailed route yet: the global route of the previous placement
+ended with 64,487 units of overflow after 20 rounds
+(2026-12-26-top-grt-20), and that of placement 11 was still in its rounds
+when this was written. The RTL is frozen at commit ab91b53: a later
 change needs a reason from a report, a review or a failing test. What is
 open is listed under *Status* and in signoff/pending.
 
@@ -31,13 +33,13 @@ Figures name the run that made them (runs/README.rst).
 | ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,453 | 2026-12-23-ci-flow |
 | ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | 98,421 | 2026-12-25-top-placement-5, see the specification's "Cell counts" |
 | core_clk setup at placement, ccm_port, SS | WNS no worse than -44 ps | -1.4 ps (1 endpoint) | 2026-12-24-port-route-4 (placement) |
-| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | -53.9 ps (mesh_out_ready into the mesh-out register, 10 levels), 33 endpoints, -0.54 ns, through make on the frozen RTL | 2026-12-25-top-placement-10 |
+| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | -38.1 ps (the tracker's lookup entry into its orphan flag, 15 levels), 11 endpoints, -0.16 ns, through make on the frozen RTL | 2026-12-26-top-write-mux (placement 11) |
 | tx_fclk window, ccm_port | within 120 ps of the falling edge | met routed and extracted, both corners (52.5 ps setup and 51.8 ps hold slack at slow) | 2026-12-24-port-route-5 |
 | tx_fclk window at ccm_top's pins | within 120 ps of the falling edge | +35.5 ps setup at slow after the top's tree, through the partition's rewritten view | 2026-12-25-top-cts-4 |
 | Utilization, ccm_port | 56% | 55.6% routed | 2026-12-25-port-route-7 (sign-off) |
 | Utilization, ccm_top | 52% | about 29% of the top's own core: the 1.8:1 outline gives the bus band the height its buses need (specification, Outline) | 2026-12-25-top-placement-8 floorplan |
 | core_clk insertion and skew, ccm_port alone | 600 ps, 100 ps | 375 ps, 134 ps after the tree, slow | 2026-12-24-port-route-2 |
-| core_clk insertion, ccm_top after the tree | 600 ps | not met: 454.9 to 689.0 ps at slow (234.1 ps skew), 271.8 to 415.7 ps at fast; the partitions' own trees span 285 to 402 ps | 2026-12-25-top-cts-5 |
+| core_clk insertion, ccm_top after the tree | 600 ps | not met: 448.8 to 701.9 ps at slow (253.1 ps skew), 273.3 to 388.3 ps at fast; the partitions' own trees span 285 to 402 ps | 2026-12-26-top-write-mux |
 | rx_fclk insertion and skew, ccm_port | 350 ps, 80 ps | 209 ps, 44 ps after the tree, slow | 2026-12-24-port-route-2 |
 | Receive capture spread, lane and port | 40 ps, 80 ps | 24.6 ps, 39.1 ps routed, slow (16.3, 24.4 fast) | 2026-12-24-port-route-5, `make lane-skew-slow lane-skew-fast` |
 | Mutants, all draw / control draw (ccm_top) | 85% / 70% | 90% (27 of 30) / 95% (19 of 20); survivors argued under Status | CI on commit 94b5537 (`signoff run --only lock,design,bench,mutants,coverage`) |
@@ -49,7 +51,7 @@ Figures name the run that made them (runs/README.rst).
 | Mutants, ccm_port's draw | 85% | 86.7% (26 of 30); control draw 90% (18 of 20) | 2026-12-25-port-route-7 (sign-off) |
 | IR drop, ccm_port | 0.8% | 0.27% | 2026-12-25-port-route-7 (sign-off) |
 | core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +1.6 ps setup, +3.9 ps hold | 2026-12-25-port-route-7 |
-| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -81.6 ps setup at slow (44 endpoints), -17.3 ps hold at slow (79 mesh input registers); fast met, placement parasitics, each corner alone | 2026-12-25-top-cts-5 |
+| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -21.0 ps setup at slow (65 endpoints, -0.57 ns); hold met at slow, both met at fast; placement parasitics, each corner alone | 2026-12-26-top-write-mux |
 | core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 26.4 ps; clock slew 55.2 ps | 2026-12-25-port-route-7 (sign-off) |
 | Power, ccm_port, workload at SS | | 14.52 mW | 2026-12-25-port-route-7 (sign-off) |
 | Flat timing, core_clk through the hierarchy, top IR drop | see the specification | not measured (top not routed) | |
@@ -129,26 +131,28 @@ Figures name the run that made them (runs/README.rst).
   (2026-12-25-port-route-7). Its timing views now carry tx_fclk as an
   inverting arc from tx_clk (the view writer gave it a negative delay),
   which made the top's transmit window read as in the partition.
-- Top: placed through make on the frozen RTL with 40 um bank channels,
-  -53.9 ps over 33 endpoints at the slow corner with ideal clocks
-  (2026-12-25-top-placement-10), and given its tree with a hold pass at
-  the fast corner alone (2026-12-25-top-cts-5): -81.6 ps setup over 44
-  endpoints at slow, fast corner met, and 79 mesh input registers missing
-  hold at the slow corner by up to 17.3 ps, which the ECO stage is to mend.
-  The earlier global routes left 120,348 units of overflow with the
-  partition's layer adjustments. The top's own cells stand at about 30%
-  beside the partitions, so the top now leaves 30% of M2 and 15% of the
-  upper layers to pins and vias and runs up to 20 rip-up rounds: on
-  placement 9 ten such rounds left 13,055 units, all in the bank row
-  (2026-12-25-top-grt-rounds). Turning the bank SRAMs to face the band
-  raised the overflow instead (2026-12-25-top-bank-turned). The global
-  route of placement 10 with these settings was still in its rounds when
-  this was written, so the top has no detailed route yet.
-- Insertion of core_clk at the top is over 600 ps (689 ps at slow) and
+- Top: placed through make on the frozen RTL (placement 11), -38.1 ps over
+  11 endpoints at the slow corner with ideal clocks, and given its tree with
+  a hold pass at the fast corner alone: -21.0 ps setup over 65 endpoints at
+  slow, hold met at both corners (2026-12-26-top-write-mux). Global routing
+  of the previous placement with 20 rip-up rounds took 3.9 hours and left
+  64,487 units of overflow, 38,459 of them in the bank row, with setup 2.7 ns
+  short on the detours (2026-12-26-top-grt-20). Counting the nets across a
+  back-to-back SRAM pair inside the row, where only M6 runs east-west,
+  showed 1,378: the banks' read chain and, mostly, the ports' staged halves,
+  whose write multiplexers sat in the channels beside the SRAM pins. The
+  flow now places the write multiplexers in rows of the band under their
+  bank's channel, spread over 86 rows, and leaves a 10 um strip without
+  rows over the bank row. This placement's global route with 20 rounds was
+  still running when this was written, so the top has no detailed route.
+- Insertion of core_clk at the top is over 600 ps (702 ps at slow) and
   its skew over 100 ps. The partition's own tree spans 277 to 384 ps behind
   its pin, from the clock pin at its north edge to the transmit lanes at
   its south edge, and -balance_levels or larger clusters did not change it
-  (2026-12-25-port-tree-study).
+  (2026-12-25-port-tree-study). A trunk of the partition's own took its
+  latest register to 349 ps and its skew to 95.6 ps in a scratch run, for
+  2.7 ps of setup; it was not kept, since the top would still be over 600 ps
+  (2026-12-26-port-tree-trunk).
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
   a286bed and 94b5537 (`make ci`, 8 of 8) in 39 and 31 minutes on a
   machine shared with the flow.
