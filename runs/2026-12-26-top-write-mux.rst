@@ -53,6 +53,33 @@ router still crosses the SRAM pairs rather than use the strip above them.
 
 .. image:: ccm_top_congestion_placement11.png
 
+With 20 rip-up rounds, the same global route as the flow's but on the
+placed databases without the clock tree (scripts/grt_probe.tcl with the
+rounds raised, one thread), the strip and the spread multiplexers leave
+almost nothing, against 64,487 units on placement 10 with its tree
+(2026-12-26-top-grt-20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 20 rounds
+     - overflow (M2 / M3 / M4 / M5 / M6 / M7)
+     - Max H / Max V
+     - run time
+   * - multiplexers in 30 rows, strip
+     - 2,049 (181 / 280 / 455 / 252 / 696 / 185)
+     - 18 / 18
+     - 11,733 s
+   * - multiplexers over 86 rows, strip (placement 11)
+     - 711 (106 / 61 / 239 / 23 / 256 / 26)
+     - 14 / 10
+     - 9,528 s
+
+Placement 11's 711 units lie in the two western bank channels and along
+their mouths in the band, vertical and horizontal alike:
+
+.. image:: ccm_top_congestion_rounds20_placement11.png
+
 The tree stage on placement 11 (make, 1,089 s, then the fast-corner hold
 pass in 240 s), each corner alone with placement parasitics:
 

@@ -23,7 +23,7 @@ is standard-cell area without fill.
      - -38.1 placed; -21.0 after the tree
      - -162 placed; -571 after the tree
      - met at both corners after the tree
-     - 210,780 without rounds
+     - 210,780 without rounds, 711 after 20 rounds without the tree
      - not routed
      - not compared
    * - 2026-12-26-top-grt-20

@@ -18,8 +18,9 @@ bank row, and has a clock tree (2026-12-26-top-write-mux: -21.0 ps of
 setup at the slow corner over 65 endpoints, hold met at both corners). It
 has no detailed route yet: the global route of the previous placement
 ended with 64,487 units of overflow after 20 rounds
-(2026-12-26-top-grt-20), and that of placement 11 was still in its rounds
-when this was written. The RTL is frozen at commit ab91b53: a later
+(2026-12-26-top-grt-20). Placement 11 routed globally without its tree
+leaves 711 units, and the flow's global route with the tree was still in
+its rounds when this was written. The RTL is frozen at commit ab91b53: a later
 change needs a reason from a report, a review or a failing test. What is
 open is listed under *Status* and in signoff/pending.
 
@@ -143,7 +144,9 @@ Figures name the run that made them (runs/README.rst).
   whose write multiplexers sat in the channels beside the SRAM pins. The
   flow now places the write multiplexers in rows of the band under their
   bank's channel, spread over 86 rows, and leaves a 10 um strip without
-  rows over the bank row. This placement's global route with 20 rounds was
+  rows over the bank row. Routed globally with 20 rounds before its tree,
+  this placement leaves 711 units of overflow, in the two western bank
+  channels. The flow's global route of placement 11 with its tree was
   still running when this was written, so the top has no detailed route.
 - Insertion of core_clk at the top is over 600 ps (702 ps at slow) and
   its skew over 100 ps. The partition's own tree spans 277 to 384 ps behind
