@@ -157,8 +157,8 @@ Figures name the run that made them (runs/README.rst).
   2.7 ps of setup; it was not kept, since the top would still be over 600 ps
   (2026-12-26-port-tree-trunk).
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
-  a286bed and 94b5537 (`make ci`, 8 of 8) in 39 and 31 minutes on a
-  machine shared with the flow.
+  a286bed, 94b5537 and ec3c0b8 (`make ci`, 8 of 8) in 39, 31 and 31
+  minutes on a machine shared with the flow.
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
