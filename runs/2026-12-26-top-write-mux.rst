@@ -104,3 +104,26 @@ pass in 240 s), each corner alone with placement parasitics:
 
 Insertion and skew stay over the specification's 600 ps and 100 ps, as
 before; see 2026-12-26-port-tree-trunk for the partition's share.
+
+The flow's global route of placement 11 with its tree and the same 20
+rounds (make, 10,441 s, 7.0 GB) ends with 1,567 units::
+
+   Layer   Resource   Demand    Usage    Overflow
+   M2      2335600    971022   41.57%       235
+   M3      3239177   1279565   39.50%        97
+   M4      2769622   1252351   45.22%       613
+   M5      2841417    887868   31.25%        46
+   M6      2605819    832525   31.95%       533
+   M7      3598440    246718    6.86%        43
+   Total                                  1567
+
+   core_clk   setup     -746.0   -1573362.5       8598
+   core_clk   hold      -346.3    -150122.7       3277
+
+Timing on global-route parasitics, both corners loaded and no repair in
+the stage, is far off the tree stage's: the worst paths are five to seven
+levels long, from the tracker's completion address into the mesh
+interface's staging registers, from a staged half into bank 3's write data
+and from mesh_in's header register into the port stages. Repair is left to
+the ECO stage on extracted parasitics after the detailed route, which was
+started on this database and had not ended when this was written.

@@ -26,6 +26,15 @@ is standard-cell area without fill.
      - 210,780 without rounds, 711 after 20 rounds without the tree
      - not routed
      - not compared
+   * - 2026-12-26-top-write-mux, global route
+     - ccm_top
+     - global route of placement 11 with its tree, 20 rounds (make, 10,441 s)
+     - -746.0
+     - -1,573,363
+     - -346.3 ps (3,277), both corners loaded
+     - 1,567
+     - not routed
+     - not compared
    * - 2026-12-26-top-grt-20
      - ccm_top
      - global route of placement 10 with 20 rip-up rounds (make, 13,875 s)

@@ -18,9 +18,9 @@ bank row, and has a clock tree (2026-12-26-top-write-mux: -21.0 ps of
 setup at the slow corner over 65 endpoints, hold met at both corners). It
 has no detailed route yet: the global route of the previous placement
 ended with 64,487 units of overflow after 20 rounds
-(2026-12-26-top-grt-20). Placement 11 routed globally without its tree
-leaves 711 units, and the flow's global route with the tree was still in
-its rounds when this was written. The RTL is frozen at commit ab91b53: a later
+(2026-12-26-top-grt-20). The flow's global route of placement 11 with its
+tree leaves 1,567 units and -746 ps of setup before repair, and its
+detailed route had not ended when this was written. The RTL is frozen at commit ab91b53: a later
 change needs a reason from a report, a review or a failing test. What is
 open is listed under *Status* and in signoff/pending.
 
@@ -146,8 +146,11 @@ Figures name the run that made them (runs/README.rst).
   bank's channel, spread over 86 rows, and leaves a 10 um strip without
   rows over the bank row. Routed globally with 20 rounds before its tree,
   this placement leaves 711 units of overflow, in the two western bank
-  channels. The flow's global route of placement 11 with its tree was
-  still running when this was written, so the top has no detailed route.
+  channels. The flow's global route of placement 11 with its tree leaves
+  1,567 units, with -746 ps of setup on global-route parasitics before
+  any repair, on five- to seven-level paths into the mesh interface's
+  staging registers and the banks' write data. Its detailed route had not
+  ended when this was written.
 - Insertion of core_clk at the top is over 600 ps (702 ps at slow) and
   its skew over 100 ps. The partition's own tree spans 277 to 384 ps behind
   its pin, from the clock pin at its north edge to the transmit lanes at
