@@ -191,8 +191,8 @@ $(P)/abstract.hash: $(P)/final.hash FORCE
 $(P)/ccm_port.lef: $(P)/abstract.hash $(P)/6_final.odb
 	$(call port_abstract,6_final,$(P))
 
-# Views from the global route, so that the top's clock tree can start while
-# the partition is detail-routed (make TOP_PORT_VIEWS=grt top-cts)
+# Views from the global route, on which the top is placed and routed while
+# the partition is detail-routed
 GRT_VIEWS := $(P)/grt_views
 
 $(P)/abstract_grt.hash: $(P)/grt.hash FORCE
@@ -245,49 +245,45 @@ $(T)/scan.hash: $(T)/pdn.hash FORCE
 $(T)/2_3_scan.odb: $(T)/scan.hash $(T)/2_2_pdn.odb
 	$(call openroad_stage,ccm_top,scan.tcl,2_3_scan,$(TOP_PLACED))
 
-# From placement on, the partition's routed views, or with TOP_PORT_VIEWS=grt
-# its views from the global route. The placed views' clock tree arc is the
+# From placement to the detailed route, the partition's views from its
+# global route, so that the top's placement, tree and routes run while the
+# partition is detail-routed; the ECO stage and the final stage read its
+# routed views, so that the top's repair and its final timing see the
+# partition as signed off. The placed views' clock tree arc is the
 # unbuffered clock net's delay (about 1 ns), so with ideal clocks they show
 # the partition's outputs about 1 ns early; they serve synthesis only.
-TOP_PORT_VIEWS ?= routed
-ifeq ($(TOP_PORT_VIEWS),grt)
-TOP_VIEWS_DIR := $(GRT_VIEWS)
-TOP_VIEWS_HASH := $(P)/abstract_grt.hash
-else
-TOP_VIEWS_DIR := $(P)
-TOP_VIEWS_HASH := $(P)/abstract.hash
-endif
-TOP_ROUTED := PORT_VIEWS=$(TOP_VIEWS_DIR)
+TOP_EARLY := PORT_VIEWS=$(GRT_VIEWS)
+TOP_ROUTED := PORT_VIEWS=$(P)
 
-$(T)/place.hash: $(T)/scan.hash $(TOP_VIEWS_DIR)/ccm_port.lef FORCE
-	$(call update_hash,$@,$(T)/scan.hash $(TOP_VIEWS_HASH) $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/place.tcl \
+$(T)/place.hash: $(T)/scan.hash $(GRT_VIEWS)/ccm_port.lef FORCE
+	$(call update_hash,$@,$(T)/scan.hash $(P)/abstract_grt.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/place.tcl \
 	    flow/scripts/write_mux_place.tcl constraints/ccm_top.func.sdc)
 $(T)/3_place.odb: $(T)/place.hash $(T)/2_3_scan.odb
-	$(call openroad_stage,ccm_top,place.tcl,3_place,$(TOP_ROUTED))
+	$(call openroad_stage,ccm_top,place.tcl,3_place,$(TOP_EARLY))
 
-$(T)/cts.hash: $(T)/place.hash $(TOP_VIEWS_DIR)/ccm_port.lef FORCE
-	$(call update_hash,$@,$(T)/place.hash $(TOP_VIEWS_HASH) $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl \
+$(T)/cts.hash: $(T)/place.hash $(GRT_VIEWS)/ccm_port.lef FORCE
+	$(call update_hash,$@,$(T)/place.hash $(P)/abstract_grt.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl \
 	    flow/scripts/cts.tcl flow/scripts/cts_hold.tcl flow/scripts/scan_restitch.tcl flow/scripts/macro_clocks.tcl \
 	    flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
 $(T)/4_cts.odb: $(T)/cts.hash $(T)/3_place.odb
-	$(call openroad_stage,ccm_top,cts.tcl,4_cts,$(TOP_ROUTED))
-	$(call openroad_stage,ccm_top,cts_hold.tcl,4_cts_hold,CORNER_VIEW=fast $(TOP_ROUTED))
-	$(call corner_timing,ccm_top,4_cts,$(TOP_ROUTED))
+	$(call openroad_stage,ccm_top,cts.tcl,4_cts,$(TOP_EARLY))
+	$(call openroad_stage,ccm_top,cts_hold.tcl,4_cts_hold,CORNER_VIEW=fast $(TOP_EARLY))
+	$(call corner_timing,ccm_top,4_cts,$(TOP_EARLY))
 
 $(T)/grt.hash: $(T)/cts.hash FORCE
 	$(call update_hash,$@,$(T)/cts.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/grt.tcl \
 	    flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
 $(T)/5_1_grt.odb: $(T)/grt.hash $(T)/4_cts.odb
-	$(call openroad_stage,ccm_top,grt.tcl,5_1_grt,$(TOP_ROUTED))
+	$(call openroad_stage,ccm_top,grt.tcl,5_1_grt,$(TOP_EARLY))
 
 $(T)/route.hash: $(T)/grt.hash FORCE
 	$(call update_hash,$@,$(T)/grt.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/detail_route.tcl)
 $(T)/5_route.odb: $(T)/route.hash $(T)/5_1_grt.odb
-	$(call openroad_stage,ccm_top,detail_route.tcl,5_2_route,$(TOP_ROUTED))
-	$(call corner_timing,ccm_top,5_route,$(TOP_ROUTED))
+	$(call openroad_stage,ccm_top,detail_route.tcl,5_2_route,$(TOP_EARLY))
+	$(call corner_timing,ccm_top,5_route,$(TOP_EARLY))
 
-$(T)/eco.hash: $(T)/route.hash FORCE
-	$(call update_hash,$@,$(T)/route.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/eco.tcl \
+$(T)/eco.hash: $(T)/route.hash $(P)/ccm_port.lef FORCE
+	$(call update_hash,$@,$(T)/route.hash $(P)/abstract.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/eco.tcl \
 	    flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
 $(T)/5_3_eco.odb: $(T)/eco.hash $(T)/5_route.odb
 	$(call openroad_stage,ccm_top,eco.tcl,5_3_eco_extract,ECO_STEP=extract $(TOP_ROUTED))

@@ -179,7 +179,7 @@ Figures name the run that made them (runs/README.rst).
 | `make model` | the Murphi models (outside CI) |
 | `make port`, `make top` | the flow of one level to its final database and GDS; each stage restarts only when its inputs change |
 | `make port-place`, `make top-place` | the same, up to placement |
-| `make port-abstract-grt`, `make TOP_PORT_VIEWS=grt top-place` | the partition's views from its global route, and the top's placement and tree on them while the partition is detail-routed |
+| `make port-abstract-grt` | the partition's views from its global route, on which the top is placed, given its tree and routed while the partition is detail-routed; the top's ECO and final stages read the partition's routed views |
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the top, and the project's own checks (hours; outside CI) |
 | `make own-checks` | flat timing, lane skew, utilization, channels and SLVT share on the final views |
 | `make scan-flush`, `make xcheck` | scan shift through every chain, and the four-state reset check |
