@@ -57,6 +57,8 @@ set place_routability 0
 set place_timing_reweight {30}
 # Bin of the scan enable tree's buffers, about 40 flops each
 set scan_enable_bin 10.0
+# Tie cells at most this far from their loads, in um
+set tie_separation 5.0
 
 # Clock trees, LVT like the flops. The partitions' core_clk pins are
 # balanced by the latency that their timing views give.
@@ -89,9 +91,13 @@ set grt_allow_congestion 1
 # The router drops the tree's non-default rule eight nets a round on
 # overflow, and the top has 252 such nets, so they route without it
 set route_clock_ndr 0
-# repair_design on global-route parasitics had not finished a tenth of the
-# top's nets after 18 minutes, so the top repairs after detailed route
-set grt_repair 0
+# Setup is repaired on the global route's parasitics. On a route without
+# rip-up rounds the tracker's worst path read 150 ps slower than on
+# placement's estimates, mostly one weak driver on a long wire. With both
+# corners in this session the gated clocks take the slow corner's latency
+# at the fast one too, so hold is left to the ECO stage.
+set grt_repair 1
+set grt_hold_repair 0
 # The kit's LEFs have no antenna rules and no diode cell
 set antenna_diode ""
 set antenna_ratio_margin 20

@@ -49,7 +49,9 @@ if {![info exists grt_repair] || $grt_repair} {
     estimate_parasitics -global_routing
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+    if {![info exists grt_hold_repair] || $grt_hold_repair} {
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+    }
     # The tree's cells stay where they are while the new buffers are legalized,
     # so that the incremental route leaves the clock nets alone. Moved, the
     # DAT header queue's row roots were rerouted through the full queue and

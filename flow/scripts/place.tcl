@@ -72,6 +72,15 @@ set routability [expr {$place_routability ? "-routability_driven" : ""}]
 set reweight [expr {[info exists place_timing_reweight] ? [list -timing_driven_net_reweight_overflow $place_timing_reweight] : ""}]
 global_placement -timing_driven {*}$routability {*}$reweight -density $place_density -pad_left 1 -pad_right 1
 
+# Synthesis leaves one tie cell for each constant in a module, and at the
+# top one of them drove 144 pins across 450 um with a slew of 2.9 ns. Each
+# load gets a tie cell of its own beside it.
+if {[info exists tie_separation]} {
+    foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+        repair_tie_fanout -separation $tie_separation $port
+    }
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -sequence "unbuffer,sizeup,swap,buffer,clone,split"
