@@ -1,6 +1,6 @@
 name,figure,value
-ccm_port,bench_all_req_flits_per_kcycle,998
-ccm_port,bench_cycles,13125
+ccm_port,bench_all_req_flits_per_kcycle,999
+ccm_port,bench_cycles,12855
 ccm_port,bench_mesh_flits_per_kcycle,1000
 ccm_port,cell_area_um2,11210.2
 ccm_port,core_area_um2,20280.1
@@ -11,7 +11,7 @@ ccm_port,hold_slack_ns,0.003888
 ccm_port,max_delays_ns,10.888
 ccm_port,multicycles,-1
 ccm_port,period_ns,0.888
-ccm_port,power_mw,14.5226
+ccm_port,power_mw,14.5809
 ccm_port,setup_slack_ns,0.001646
 ccm_port,synth_cells,55917
 ccm_port,timed_endpoints,68171

@@ -1,17 +1,49 @@
 # Global route of a placed top without repair, for its congestion report
-# and guides. Nothing is written back to the database.
+# and guides, and with TIMING=1 its timing on placement estimates and on the
+# route, with the corner of CORNER_VIEW alone. Nothing is written back to
+# the database.
 #
-#   DB=build/ccm_top/3_place.odb OUT=build/probe LEVEL=ccm_top BUILD_DIR=build/ccm_top \
-#       PORT_VIEWS=build/ccm_port openroad -no_init -threads 4 -exit scripts/grt_probe.tcl
+#   DB=build/ccm_top/4_cts.odb OUT=build/probe LEVEL=ccm_top BUILD_DIR=build/ccm_top \
+#       PORT_VIEWS=build/ccm_port/grt_views [ROUNDS=0] [GRT_ARGS=-resistance_aware] \
+#       [TIMING=1 CORNER_VIEW=slow] openroad -no_init -threads 4 -exit scripts/grt_probe.tcl
 source flow/scripts/setup.tcl
 source flow/$level/settings.tcl
+source flow/scripts/report_timing.tcl
 read_db $::env(DB)
 load_rc
-file mkdir $::env(OUT)
+set out $::env(OUT)
+file mkdir $out
+set timing [expr {[info exists ::env(TIMING)] && $::env(TIMING)}]
+
+proc probe_timing {name} {
+    global out
+    set ::build $out
+    report_stage_timing $name
+    report_clock_latency > $out/${name}_latency.txt
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {cap slew fanout} \
+        -digits 1 -format full_clock_expanded > $out/${name}_paths_full.txt
+}
+
+if {$timing} {
+    set ::clock_tree_built 1
+    read_sdc constraints/$level.func.sdc
+    estimate_parasitics -placement
+    probe_timing placement_estimate
+}
 
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $::env(OUT)/congestion.rpt -congestion_iterations 0 -allow_congestion -verbose
-write_guides $::env(OUT)/route.guide
+set rounds [expr {[info exists ::env(ROUNDS)] ? $::env(ROUNDS) : 0}]
+set extra [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : ""}]
+set start [clock seconds]
+global_route -congestion_report_file $out/congestion.rpt -congestion_iterations $rounds -allow_congestion \
+    -verbose {*}$extra
+puts "global_route: [expr {[clock seconds] - $start}] s"
+write_guides $out/route.guide
+
+if {$timing} {
+    estimate_parasitics -global_routing
+    probe_timing global_route
+}
