@@ -57,6 +57,17 @@ if {[info exists scan_enable_bin]} {
     puts "Scan enable: $index buffers, one a [format %.0f $scan_enable_bin] um bin"
 }
 
+# Synthesis leaves one tie cell for each constant in a module, and at the
+# top one of them drove 144 pins across 450 um with a slew of 2.9 ns. Each
+# load gets a tie cell of its own, placed with it by global placement. Run
+# after global placement, the split left the next repair_design recomputing
+# delays for over 40 minutes without a progress line.
+if {[info exists tie_separation]} {
+    foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+        repair_tie_fanout -separation $tie_separation $port
+    }
+}
+
 # Every port gets its own buffer
 buffer_ports
 
@@ -71,15 +82,6 @@ if {[info exists write_mux_rows]} {
 set routability [expr {$place_routability ? "-routability_driven" : ""}]
 set reweight [expr {[info exists place_timing_reweight] ? [list -timing_driven_net_reweight_overflow $place_timing_reweight] : ""}]
 global_placement -timing_driven {*}$routability {*}$reweight -density $place_density -pad_left 1 -pad_right 1
-
-# Synthesis leaves one tie cell for each constant in a module, and at the
-# top one of them drove 144 pins across 450 um with a slew of 2.9 ns. Each
-# load gets a tie cell of its own beside it.
-if {[info exists tie_separation]} {
-    foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-        repair_tie_fanout -separation $tie_separation $port
-    }
-}
 
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
