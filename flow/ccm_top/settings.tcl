@@ -93,9 +93,11 @@ set grt_allow_congestion 1
 set route_clock_ndr 0
 # Setup is repaired on the global route's parasitics. On a route without
 # rip-up rounds the tracker's worst path read 150 ps slower than on
-# placement's estimates, mostly one weak driver on a long wire. With both
-# corners in this session the gated clocks take the slow corner's latency
-# at the fast one too, so hold is left to the ECO stage.
+# placement's estimates, mostly one weak driver on a long wire. Hold is not
+# repaired here. After the rounds the clock nets' detours spread the
+# registers' latency from 444-689 ps to 248-1205 ps, which hold buffers
+# cannot mend, and with both corners in one session the gated clocks take
+# the slow corner's latency at the fast one too.
 set grt_repair 1
 set grt_hold_repair 0
 # The kit's LEFs have no antenna rules and no diode cell
