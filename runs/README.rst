@@ -17,6 +17,33 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-26-top-grt-timing
+     - ccm_top
+     - placement 12 and its tree through make on the partition's global-route views, from an empty build
+     - -27.6 placed; -38.8 after the tree
+     - -290 placed; -1,677 after the tree
+     - met at both corners after the tree
+     - 229,435 without rounds (scripts/grt_probe.tcl)
+     - not routed
+     - 17,724 after the tree
+   * - 2026-12-26-top-grt-timing, global route
+     - ccm_top
+     - global route of placement 12 with its tree, 20 rounds (make, 6,826 s), timed a corner at a time
+     - -641.1
+     - -1,383,553
+     - -452.9 ps slow, -441.7 ps fast (clock latency 248 to 1,205 ps)
+     - 1,728
+     - not routed
+     - not compared
+   * - 2026-12-26-top-grt-timing, partition
+     - ccm_port
+     - rebuilt from an empty build through sign-off (SIGNOFF PASS with --record)
+     - +1.6
+     - 0
+     - +3.9 ps
+     - 0
+     - 0 judged
+     - 11,210
    * - 2026-12-26-top-write-mux
      - ccm_top
      - placement 11 and its tree through make (write multiplexers under the bank channels, routing strip over the bank row)

@@ -1,0 +1,165 @@
+2026-12-26 top-grt-timing
+=========================
+
+Why the top's setup falls from -39 ps after its tree to -746 ps on its
+global route, and what the flow now does about it. The build folder was
+empty at the start of this run, so both levels were built again from the
+frozen RTL through make (8 threads, commit da7c132).
+
+Rebuild
+-------
+
+The partition came out as in 2026-12-25-port-route-7: its ECO stage printed
+the same repaired slack (-4.0 ps setup, 3.9 ps hold), and its sign-off run
+ends in SIGNOFF PASS with +1.6 ps setup and +3.9 ps hold. Its record check
+failed once, since the bench's shorter idle waits since then give 12,855
+cycles against the 13,125 recorded, and the run with ``--record`` renewed
+runs/signoff.csv. Stage times: synthesis 93 s, placement 451 s, tree 299 s,
+global route 474 s, detailed route 1,170 s (13.0 GB).
+
+The top is now placed and routed on the partition's global-route views and
+repaired and finished on its routed views (Makefile), so that its placement
+starts once the partition is globally routed. Placement 12, on those views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - placement 11 (routed views)
+     - placement 12 (global-route views)
+   * - setup after placement, slow, ideal clocks
+     - -38.1 ps / -0.16 ns (11)
+     - -27.6 ps / -0.29 ns (25)
+   * - setup after the tree, slow alone
+     - -21.0 ps / -0.57 ns (65)
+     - -38.8 ps / -1.68 ns (242)
+   * - hold after the tree, slow and fast alone
+     - met
+     - met
+   * - core_clk latency after the tree, slow
+     - 449 to 702 ps
+     - 444 to 689 ps
+
+Timing on the route
+-------------------
+
+scripts/grt_probe.tcl with TIMING=1 times the tree database on placement
+estimates and then on a global route without rip-up rounds, with the slow
+corner alone (4 threads)::
+
+   estimates    core_clk setup   -38.8 ps   -1.68 ns    242 endpoints
+   route        core_clk setup  -158.7 ps  -39.15 ns  1,536 endpoints
+   route        core_clk hold    -16.1 ps   -0.39 ns     91 endpoints
+
+The worst path is the tracker's, 14 levels from a head-row flop into
+head_row[0][7]. On the route it loses 150 ps, most of it in one RVT NAND2x1
+that drives 11.4 fF of wire (248 ps, 216 ps slew). Placement's repair saw
+the net short. The clock moved little (444 to 689 ps on estimates, 470 to
+717 ps on the route). The route without rounds is thus already far from
+the tree stage's timing, before any detour, and repair on the route's
+parasitics is needed ahead of the detailed route, which the top had left to
+its ECO stage.
+
+Two router options were tried on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - time
+     - overflow
+     - setup, slow alone
+   * - FastRoute, no rounds
+     - 25 s
+     - 229,435
+     - -158.7 ps / -39.1 ns (1,536)
+   * - FastRoute, -resistance_aware
+     - 76 s
+     - 229,414
+     - -152.7 ps / -55.2 ns (1,880)
+   * - CUGR (-use_cugr)
+     - 100 s
+     - 280,566
+     - -4,485.8 ps / -2,433 ns (6,590)
+
+Neither was taken: the resistance-aware layer assignment adds 16 ns of
+negative slack, and CUGR's route overflows more than FastRoute's first pass
+and cannot be rerouted in rounds.
+
+repair_design on the route without rounds was stopped after 15 minutes at
+its first progress line. A stack sample showed it in the router's update of
+dirty nets, which looks up the congested nets near every new buffer
+(FastRouteCore::getCongestionNets), and with 229,435 units of overflow that
+is nearly every buffer. Repair is therefore run after the rip-up rounds.
+
+The same reports showed 241 slew misses at the route and 128 at placement,
+nearly all on one net: a TIELOx1 in the mesh interface drove 144 pins across
+450 um, at 2.9 ns of slew at placement. Synthesis leaves one tie cell for
+each constant of a module, and the flow had no step that splits them.
+
+The flow's global route with 20 rounds
+--------------------------------------
+
+The flow's global route of placement 12 with its tree (make, 6,826 s,
+7.0 GB, no repair) leaves 1,728 units, against 1,567 on placement 11::
+
+   Layer   Resource   Demand    Usage    Overflow
+   M2      2335894    971814   41.60%       276
+   M3      3239177   1283461   39.62%        89
+   M4      2769622   1250874   45.16%       641
+   M5      2841417    887150   31.22%        60
+   M6      2605819    832177   31.94%       621
+   M7      3598440    245205    6.81%        41
+   Total                                  1728
+
+.. image:: ccm_top_congestion_grt20_placement12.png
+
+Timed one corner at a time (flow/scripts/corner_timing.tcl on 5_1_grt),
+both hold and setup are far off, at each corner alone::
+
+   slow   core_clk setup   -641.1 ps   -1,383.6 ns   8,884 endpoints
+   slow   core_clk hold    -452.9 ps     -366.6 ns   2,589 endpoints
+   fast   core_clk setup   -286.8 ps       -9.4 ns     121 endpoints
+   fast   core_clk hold    -441.7 ps     -472.3 ns   3,903 endpoints
+   slow   core_clk latency 247.5 to 1,205.3 ps (957.8 ps skew)
+
+The worst hold path ends on a mesh-interface flop behind a clock gate,
+whose clock arrives at 1,135.5 ps (about 600 ps after the tree stage's
+estimate). Most of it is two stages of the tree: the net from
+delaybuf_35_core_clk carries 105.6 fF and the next buffer takes 343.3 ps.
+Its pins lie within 134 um of each other, and its global route is 727 um
+long. Over the whole route (scripts/route_detour.tcl, which sums the
+lengths of each net's guide boxes), the guides of the 2,313 clock nets are 2.9
+times their pins' half-perimeter (126,119 um against 43,977 um), and 348 of
+the 529 clock nets longer than 20 um are over twice it. Signal nets come to
+1.9 times (7,753 of 27,672 over twice). The rounds thus clear the overflow
+by long detours, and the clock nets, confined to M4 to M7, take the longest.
+The misses are real at each corner and cannot be repaired by buffers: the
+routes themselves must come nearer their pins.
+
+Changes
+-------
+
+- place.tcl gives each tie load a tie cell of its own (repair_tie_fanout
+  with 5 um of separation, where a level sets tie_separation; the top
+  does), ahead of global placement (commits f95f83b and ae6e4d6). Split
+  after global placement, as first committed, the next repair_design
+  recomputed delays for over 40 minutes without a progress line, and that
+  run was stopped.
+- The top's global-route stage repairs design and setup on the route's
+  parasitics (grt_repair 1) and leaves hold alone (grt_hold_repair 0),
+  since the hold misses come from the clock nets' detours (commits f95f83b
+  and 28760f8).
+
+Neither change has been through a global route yet. repair_design on this
+run's routed database (4 threads, both corners, a scratch session) had
+worked through 95,000 of its 129,676 nets after an hour, and had not
+finished when this was written.
+
+Not done
+--------
+
+No detailed route, GDS or sign-off run of the top. The floorplan is not
+changed here: the detours call for more routing room in the band between
+the partitions and the bank row and over the bank row, or for the clock
+nets to be routed ahead of the signal nets, and neither has been tried.

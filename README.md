@@ -8,20 +8,19 @@ socket's mesh completes them, buffers incoming data lines until the mesh
 takes them, and keeps the credits on every link and toward the mesh. The link
 partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 
-![ccm_top after placement (2026-12-26-top-write-mux), SRAMs in grey](runs/ccm_top_placed_11.png)
+![ccm_top after placement (2026-12-26-top-grt-timing), SRAMs in grey](runs/ccm_top_placed_12.png)
 
 The design is **not signed off**. The partition `ccm_port` is routed to
 GDS and signed off: its sign-off run of 2026-12-25-port-route-7 ends in
-SIGNOFF PASS (26 groups). The top is placed on the frozen RTL with its
-write multiplexers under the bank channels and a routing strip over the
-bank row, and has a clock tree (2026-12-26-top-write-mux: -21.0 ps of
-setup at the slow corner over 65 endpoints, hold met at both corners). It
-has no detailed route yet: the global route of the previous placement
-ended with 64,487 units of overflow after 20 rounds
-(2026-12-26-top-grt-20). The flow's global route of placement 11 with its
-tree leaves 1,567 units and -746 ps of setup before repair, and its
-detailed route had not ended when this was written. The RTL is frozen at commit ab91b53: a later
-change needs a reason from a report, a review or a failing test. What is
+SIGNOFF PASS (26 groups), and again after a rebuild from an empty build
+(2026-12-26-top-grt-timing). The top is placed on the frozen RTL and has a
+clock tree (-38.8 ps of setup at the slow corner, hold met at both
+corners), but it has no detailed route. Its global route clears the
+overflow to 1,728 units only by long detours, which leave -641 ps of setup
+and -453 ps of hold at each corner alone, the clock nets' latency spread
+from 248 to 1,205 ps (2026-12-26-top-grt-timing). The RTL is frozen at
+commit ab91b53: a later change needs a reason from a report, a review or a
+failing test. What is
 open is listed under *Status* and in signoff/pending.
 
 ## Targets and results
@@ -34,13 +33,13 @@ Figures name the run that made them (runs/README.rst).
 | ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,453 | 2026-12-23-ci-flow |
 | ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | 98,421 | 2026-12-25-top-placement-5, see the specification's "Cell counts" |
 | core_clk setup at placement, ccm_port, SS | WNS no worse than -44 ps | -1.4 ps (1 endpoint) | 2026-12-24-port-route-4 (placement) |
-| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | -38.1 ps (the tracker's lookup entry into its orphan flag, 15 levels), 11 endpoints, -0.16 ns, through make on the frozen RTL | 2026-12-26-top-write-mux (placement 11) |
+| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | -27.6 ps (mesh_in_class into the mesh interface's push flags, 8 levels), 25 endpoints, -0.29 ns, through make on the frozen RTL | 2026-12-26-top-grt-timing (placement 12) |
 | tx_fclk window, ccm_port | within 120 ps of the falling edge | met routed and extracted, both corners (52.5 ps setup and 51.8 ps hold slack at slow) | 2026-12-24-port-route-5 |
 | tx_fclk window at ccm_top's pins | within 120 ps of the falling edge | +35.5 ps setup at slow after the top's tree, through the partition's rewritten view | 2026-12-25-top-cts-4 |
 | Utilization, ccm_port | 56% | 55.6% routed | 2026-12-25-port-route-7 (sign-off) |
 | Utilization, ccm_top | 52% | about 29% of the top's own core: the 1.8:1 outline gives the bus band the height its buses need (specification, Outline) | 2026-12-25-top-placement-8 floorplan |
 | core_clk insertion and skew, ccm_port alone | 600 ps, 100 ps | 375 ps, 134 ps after the tree, slow | 2026-12-24-port-route-2 |
-| core_clk insertion, ccm_top after the tree | 600 ps | not met: 448.8 to 701.9 ps at slow (253.1 ps skew), 273.3 to 388.3 ps at fast; the partitions' own trees span 285 to 402 ps | 2026-12-26-top-write-mux |
+| core_clk insertion, ccm_top after the tree | 600 ps | not met: 444.2 to 689.1 ps at slow (244.9 ps skew), 269.9 to 384.1 ps at fast, on placement estimates; 247.5 to 1,205.3 ps at slow on the global route | 2026-12-26-top-grt-timing |
 | rx_fclk insertion and skew, ccm_port | 350 ps, 80 ps | 209 ps, 44 ps after the tree, slow | 2026-12-24-port-route-2 |
 | Receive capture spread, lane and port | 40 ps, 80 ps | 24.6 ps, 39.1 ps routed, slow (16.3, 24.4 fast) | 2026-12-24-port-route-5, `make lane-skew-slow lane-skew-fast` |
 | Mutants, all draw / control draw (ccm_top) | 85% / 70% | 90% (27 of 30) / 95% (19 of 20); survivors argued under Status | CI on commit 94b5537 (`signoff run --only lock,design,bench,mutants,coverage`) |
@@ -52,7 +51,8 @@ Figures name the run that made them (runs/README.rst).
 | Mutants, ccm_port's draw | 85% | 86.7% (26 of 30); control draw 90% (18 of 20) | 2026-12-25-port-route-7 (sign-off) |
 | IR drop, ccm_port | 0.8% | 0.27% | 2026-12-25-port-route-7 (sign-off) |
 | core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +1.6 ps setup, +3.9 ps hold | 2026-12-25-port-route-7 |
-| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -21.0 ps setup at slow (65 endpoints, -0.57 ns); hold met at slow, both met at fast; placement parasitics, each corner alone | 2026-12-26-top-write-mux |
+| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -38.8 ps setup at slow (242 endpoints, -1.68 ns); hold met at slow, both met at fast; placement parasitics, each corner alone | 2026-12-26-top-grt-timing |
+| core_clk setup and hold, ccm_top on its global route, SS / FF | met | -641.1 ps setup and -452.9 ps hold at slow, -441.7 ps hold at fast, 1,728 units of overflow, no repair | 2026-12-26-top-grt-timing |
 | core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 26.4 ps; clock slew 55.2 ps | 2026-12-25-port-route-7 (sign-off) |
 | Power, ccm_port, workload at SS | | 14.52 mW | 2026-12-25-port-route-7 (sign-off) |
 | Flat timing, core_clk through the hierarchy, top IR drop | see the specification | not measured (top not routed) | |
@@ -132,27 +132,27 @@ Figures name the run that made them (runs/README.rst).
   (2026-12-25-port-route-7). Its timing views now carry tx_fclk as an
   inverting arc from tx_clk (the view writer gave it a negative delay),
   which made the top's transmit window read as in the partition.
-- Top: placed through make on the frozen RTL (placement 11), -38.1 ps over
-  11 endpoints at the slow corner with ideal clocks, and given its tree with
-  a hold pass at the fast corner alone: -21.0 ps setup over 65 endpoints at
-  slow, hold met at both corners (2026-12-26-top-write-mux). Global routing
-  of the previous placement with 20 rip-up rounds took 3.9 hours and left
-  64,487 units of overflow, 38,459 of them in the bank row, with setup 2.7 ns
-  short on the detours (2026-12-26-top-grt-20). Counting the nets across a
-  back-to-back SRAM pair inside the row, where only M6 runs east-west,
-  showed 1,378: the banks' read chain and, mostly, the ports' staged halves,
-  whose write multiplexers sat in the channels beside the SRAM pins. The
-  flow now places the write multiplexers in rows of the band under their
-  bank's channel, spread over 86 rows, and leaves a 10 um strip without
-  rows over the bank row. Routed globally with 20 rounds before its tree,
-  this placement leaves 711 units of overflow, in the two western bank
-  channels. The flow's global route of placement 11 with its tree leaves
-  1,567 units, with -746 ps of setup on global-route parasitics before
-  any repair, on five- to seven-level paths into the mesh interface's
-  staging registers and the banks' write data. Its detailed route had not
-  ended when this was written.
-- Insertion of core_clk at the top is over 600 ps (702 ps at slow) and
-  its skew over 100 ps. The partition's own tree spans 277 to 384 ps behind
+- Top: placed through make on the frozen RTL on the partition's
+  global-route views (placement 12), -27.6 ps over 25 endpoints at the slow
+  corner with ideal clocks, and given its tree: -38.8 ps setup over 242
+  endpoints at slow, hold met at both corners (2026-12-26-top-grt-timing).
+  The write multiplexers sit in rows under their bank channels and a 10 um
+  strip without rows lies over the bank row, which took the overflow after
+  20 rounds from 64,487 units (2026-12-26-top-grt-20) to 1,567 and 1,728
+  (2026-12-26-top-write-mux, 2026-12-26-top-grt-timing). The rounds clear
+  it by detours: the guides of signal nets are 1.9 times their pins'
+  half-perimeter and those of clock nets 2.9 times, so that the route
+  reads -641 ps of setup and -453 ps of hold at each corner alone, with
+  the registers' clock latency spread from 248 to 1,205 ps. Even without
+  rounds the route reads 120 ps worse than placement's estimates (weak
+  drivers on long wires), so the top's global-route stage now repairs
+  setup on the route. The top is not detail-routed until its route comes
+  nearer its pins, which needs more routing room in the band and the bank
+  row, or its clock nets routed ahead of the rest.
+- Insertion of core_clk at the top is over 600 ps (689 ps at slow) and
+  its skew over 100 ps. The tree builder puts the top's 104 clock gates on
+  a tree of their own and starts the register tree with ten delay buffers
+  (215 ps at slow); whether that share can be cut has not been tried. The partition's own tree spans 277 to 384 ps behind
   its pin, from the clock pin at its north edge to the transmit lanes at
   its south edge, and -balance_levels or larger clusters did not change it
   (2026-12-25-port-tree-study). A trunk of the partition's own took its
@@ -160,8 +160,8 @@ Figures name the run that made them (runs/README.rst).
   2.7 ps of setup; it was not kept, since the top would still be over 600 ps
   (2026-12-26-port-tree-trunk).
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
-  a286bed, 94b5537 and ec3c0b8 (`make ci`, 8 of 8) in 39, 31 and 31
-  minutes on a machine shared with the flow.
+  a286bed, 94b5537, ec3c0b8 and ae6e4d6 (`make ci`, 8 of 8) in 39, 31, 31
+  and 20 minutes on a machine shared with the flow.
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
