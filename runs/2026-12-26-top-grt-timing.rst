@@ -137,6 +137,15 @@ by long detours, and the clock nets, confined to M4 to M7, take the longest.
 The misses are real at each corner and cannot be repaired by buffers: the
 routes themselves must come nearer their pins.
 
+Of the nets over 30 um whose guides are more than 2.5 times their pin span
+(3,316, a scratch odb query on the same database), 3,285 have their lowest pin
+between y 160 and 280 um, the band and the bank row, and their guides run
+101,111 um outside their pins' box in y against 5,597 um in x. They leave
+their rows to find horizontal tracks above or below, so the shortage is of
+east-west capacity in the band and along the bank row. By driver: tracker
+1,107, data buffer 988, top-level buffers 779, mesh interface 301, and 123
+clock nets.
+
 Changes
 -------
 
