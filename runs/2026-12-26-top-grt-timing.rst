@@ -160,10 +160,19 @@ Changes
   since the hold misses come from the clock nets' detours (commits f95f83b
   and 28760f8).
 
-Neither change has been through a global route yet. repair_design on this
-run's routed database (4 threads, both corners, a scratch session) had
-worked through 95,000 of its 129,676 nets after an hour, and had not
-finished when this was written.
+Neither change has been through the flow's global route yet. The repair
+was tried on this run's routed database in a scratch session (4 threads,
+both corners, the commands of the flow's stage)::
+
+   repair_design   3,982 s, 4,841 buffers on 3,123 nets (3,273 slew misses)
+                   setup -641.1 ps before, -461.5 ps after (8,031 endpoints)
+   repair_timing   after 25 minutes and 901 moves: -284.4 ps, end-point
+                   total -548.6 ns against -580.8 ns, 8,031 endpoints
+
+It was stopped there. The worst endpoint stayed on the tracker's head row,
+whose capture clock the detours have moved, so buffers chase the clock
+routes. On this route the stage would take hours and leave the misses, and
+the route has to improve first.
 
 Not done
 --------
