@@ -154,7 +154,8 @@ Changes
   does), ahead of global placement (commits f95f83b and ae6e4d6). Split
   after global placement, as first committed, the next repair_design
   recomputed delays for over 40 minutes without a progress line, and that
-  run was stopped.
+  run was stopped. Split ahead of it, a scratch placement of the top at
+  another outline (1.6:1) ran through to its tree without the stall.
 - The top's global-route stage repairs design and setup on the route's
   parasitics (grt_repair 1) and leaves hold alone (grt_hold_repair 0),
   since the hold misses come from the clock nets' detours (commits f95f83b
