@@ -124,27 +124,52 @@ both hold and setup are far off, at each corner alone::
    slow   core_clk latency 247.5 to 1,205.3 ps (957.8 ps skew)
 
 The worst hold path ends on a mesh-interface flop behind a clock gate,
-whose clock arrives at 1,135.5 ps (about 600 ps after the tree stage's
-estimate). Most of it is two stages of the tree: the net from
+whose clock arrives at 1,135.5 ps, where after the tree stage no register
+was clocked later than 689.1 ps. Most of it is two stages of the tree: the net from
 delaybuf_35_core_clk carries 105.6 fF and the next buffer takes 343.3 ps.
 Its pins lie within 134 um of each other, and its global route is 727 um
-long. Over the whole route (scripts/route_detour.tcl, which sums the
-lengths of each net's guide boxes), the guides of the 2,313 clock nets are 2.9
-times their pins' half-perimeter (126,119 um against 43,977 um), and 348 of
-the 529 clock nets longer than 20 um are over twice it. Signal nets come to
-1.9 times (7,753 of 27,672 over twice). The rounds thus clear the overflow
-by long detours, and the clock nets, confined to M4 to M7, take the longest.
-The misses are real at each corner and cannot be repaired by buffers: the
-routes themselves must come nearer their pins.
+long, against 178 um on the route without rounds.
 
-Of the nets over 30 um whose guides are more than 2.5 times their pin span
-(3,316, a scratch odb query on the same database), 3,285 have their lowest pin
-between y 160 and 280 um, the band and the bank row, and their guides run
-101,111 um outside their pins' box in y against 5,597 um in x. They leave
-their rows to find horizontal tracks above or below, so the shortage is of
-east-west capacity in the band and along the bank row. By driver: tracker
-1,107, data buffer 988, top-level buffers 779, mesh interface 301, and 123
-clock nets.
+scripts/route_detour.tcl sums the lengths of each net's guide boxes and
+compares them with its pins' half-perimeter. A guide box is a gcell wide,
+so even the route without rounds measures 1.5 times the half-perimeter on
+signal nets and 2.4 times on clock nets; the rounds add the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - no rounds (grt_probe.tcl)
+     - 20 rounds (5_1_grt)
+   * - clock nets' guides (half-perimeter 43,977 um)
+     - 106,692 um
+     - 126,119 um
+   * - clock nets over 20 um with guides over twice it
+     - 246 of 529
+     - 348 of 529
+   * - signal nets' guides (half-perimeter 2,234,265 um)
+     - 3,362,951 um
+     - 4,224,545 um
+   * - signal nets over 20 um with guides over twice it
+     - 2,666 of 27,672
+     - 7,753 of 27,672
+   * - nets over 30 um with guides over 2.5 times it
+     - 1,084
+     - 3,316
+   * - their guides outside their pins' box, y / x
+     - 788 / 629 um
+     - 101,111 / 5,597 um
+
+Of the 3,316 nets after the rounds (a scratch odb query on both
+databases), 3,285 have their lowest pin between y 160 and 280 um, the band
+and the bank row. They leave their rows in y to find horizontal tracks
+above or below, so the shortage is of east-west capacity in the band and
+along the bank row. By driver: tracker 1,107, data buffer 988, top-level
+buffers 779, mesh interface 301, and 123 clock nets. The clock nets,
+confined to M4 to M7, lose most in time: a few detoured tree nets move
+whole branches by 300 to 500 ps. The misses are real at each corner and
+cannot be repaired by buffers; the routes themselves must come nearer
+their pins.
 
 Changes
 -------

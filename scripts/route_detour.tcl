@@ -2,7 +2,12 @@
 # against its pins' half-perimeter, with the nets that detour most
 #
 #   DB=build/ccm_top/5_1_grt.odb KIND=CLOCK openroad -no_init -exit scripts/route_detour.tcl
+#
+# GUIDES names a guide file (of scripts/grt_probe.tcl) to read onto DB.
 read_db $::env(DB)
+if {[info exists ::env(GUIDES)]} {
+    read_guides $::env(GUIDES)
+}
 set kind [expr {[info exists ::env(KIND)] ? $::env(KIND) : "CLOCK"}]
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]

@@ -140,10 +140,11 @@ Figures name the run that made them (runs/README.rst).
   strip without rows lies over the bank row, which took the overflow after
   20 rounds from 64,487 units (2026-12-26-top-grt-20) to 1,567 and 1,728
   (2026-12-26-top-write-mux, 2026-12-26-top-grt-timing). The rounds clear
-  it by detours: the guides of signal nets are 1.9 times their pins'
-  half-perimeter and those of clock nets 2.9 times, so that the route
-  reads -641 ps of setup and -453 ps of hold at each corner alone, with
-  the registers' clock latency spread from 248 to 1,205 ps. Even without
+  it by detours: they lengthen the signal nets' guides by a quarter and the
+  clock nets' by a fifth, nearly all by sending nets out of their rows in
+  y, so that the route reads -641 ps of setup and -453 ps of hold at each
+  corner alone, with the registers' clock latency spread from 248 to
+  1,205 ps. Even without
   rounds the route reads 120 ps worse than placement's estimates (weak
   drivers on long wires), so the top's global-route stage now repairs
   setup on the route. The top is not detail-routed until its route comes
