@@ -141,8 +141,8 @@ Figures name the run that made them (runs/README.rst).
   20 rounds from 64,487 units (2026-12-26-top-grt-20) to 1,567 and 1,728
   (2026-12-26-top-write-mux, 2026-12-26-top-grt-timing). The rounds clear
   it by detours: they lengthen the signal nets' guides by a quarter and the
-  clock nets' by a fifth, nearly all by sending nets out of their rows in
-  y, so that the route reads -641 ps of setup and -453 ps of hold at each
+  clock nets' by a fifth, and the most detoured nets leave their rows in y
+  for tracks above or below, so that the route reads -641 ps of setup and -453 ps of hold at each
   corner alone, with the registers' clock latency spread from 248 to
   1,205 ps. Even without
   rounds the route reads 120 ps worse than placement's estimates (weak
