@@ -17,6 +17,15 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-26-top-outline-16
+     - ccm_top
+     - scratch outline of 1.6:1 through its tree, then a 20-round global route (probe, slow corner alone)
+     - -67.5 placed; -68.0 after the tree; -261.7 on the route
+     - -5,217 placed; -405 after the tree; -339,746 on the route
+     - -94.1 ps (444) on the route
+     - 0
+     - not routed
+     - not compared
    * - 2026-12-26-top-grt-timing
      - ccm_top
      - placement 12 and its tree through make on the partition's global-route views, from an empty build

@@ -148,8 +148,11 @@ Figures name the run that made them (runs/README.rst).
   rounds the route reads 120 ps worse than placement's estimates (weak
   drivers on long wires), so the top's global-route stage now repairs
   setup on the route. The top is not detail-routed until its route comes
-  nearer its pins, which needs more routing room in the band and the bank
-  row, or its clock nets routed ahead of the rest.
+  nearer its pins. A scratch outline of 1.6:1, with 40.5 um more band,
+  routes with no overflow in 29 minutes and reads -262 ps of setup and
+  -94 ps of hold on the route, but -67.5 ps at placement
+  (2026-12-26-top-outline-16); the outline is not changed yet, since the
+  requirements ask for about 2:1.
 - Insertion of core_clk at the top is over 600 ps (689 ps at slow) and
   its skew over 100 ps. The tree builder puts the top's 104 clock gates on
   a tree of their own and starts the register tree with ten delay buffers
