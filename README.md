@@ -132,26 +132,27 @@ Figures name the run that made them (runs/README.rst).
   (2026-12-25-port-route-7). Its timing views now carry tx_fclk as an
   inverting arc from tx_clk (the view writer gave it a negative delay),
   which made the top's transmit window read as in the partition.
-- Top: placed through make on the frozen RTL on the partition's global-
-  route views (placement 12), -27.6 ps over 25 endpoints at the slow
-  corner with ideal clocks, and given its tree: -38.8 ps setup over 242
-  endpoints at slow, hold met at both corners (2026-12-26-top-grt-timing).
-  The write multiplexers sit in rows under their bank channels and a 10 um
-  strip without rows lies over the bank row, which took the overflow after
-  20 rounds from 64,487 units (2026-12-26-top-grt-20) to 1,567 and 1,728
-  (2026-12-26-top-write-mux, 2026-12-26-top-grt-timing). The rounds clear
-  it by detours: they lengthen the signal nets' guides by a quarter and
-  the clock nets' by a fifth, and the most detoured nets leave their rows
-  in y for tracks above or below, so that the route reads -641 ps of setup
-  and -453 ps of hold at each corner alone, with the registers' clock
-  latency spread from 248 to 1,205 ps. Even without rounds the route reads
-  120 ps worse than placement's estimates (weak drivers on long wires), so
-  the top's global-route stage now repairs setup on the route. The top is
-  not detail-routed until its route comes nearer its pins. A scratch
-  outline of 1.6:1, with 40.5 um more band, routes with no overflow in 29
-  minutes and reads -262 ps of setup and -94 ps of hold on the route, but
-  -67.5 ps at placement (2026-12-26-top-outline-16); the outline is not
-  changed yet, since the requirements ask for about 2:1.
+- Top: placed through make on the frozen RTL on the partition's
+  global-route views (placement 12), -27.6 ps over 25 endpoints at the
+  slow corner with ideal clocks, and given its tree: -38.8 ps setup over
+  242 endpoints at slow, hold met at both corners
+  (2026-12-26-top-grt-timing). The write multiplexers sit in rows under
+  their bank channels and a 10 um strip without rows lies over the bank
+  row, which took the overflow after 20 rounds from 64,487 units
+  (2026-12-26-top-grt-20) to 1,567 and 1,728 (2026-12-26-top-write-mux,
+  2026-12-26-top-grt-timing). The rounds clear it by detours: they
+  lengthen the signal nets' guides by a quarter and the clock nets' by a
+  fifth, and the most detoured nets leave their rows in y for tracks above
+  or below, so that the route reads -641 ps of setup and -453 ps of hold
+  at each corner alone, with the registers' clock latency spread from 248
+  to 1,205 ps. Even without rounds the route reads 120 ps worse than
+  placement's estimates (weak drivers on long wires), so the top's
+  global-route stage now repairs setup on the route. The top is not
+  detail-routed until its route comes nearer its pins. A scratch outline
+  of 1.6:1, with 40.5 um more band, routes with no overflow in 29 minutes
+  and reads -262 ps of setup and -94 ps of hold on the route, but -67.5 ps
+  at placement (2026-12-26-top-outline-16); the outline is not changed
+  yet, since the requirements ask for about 2:1.
 - Insertion of core_clk at the top is over 600 ps (689 ps at slow) and
   its skew over 100 ps. The tree builder puts the top's 104 clock gates on
   a tree of their own and starts the register tree with ten delay buffers
