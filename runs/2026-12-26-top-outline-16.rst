@@ -74,6 +74,11 @@ is worse: the taller die stretches the paths from the partitions and the
 tracker to the bank row, and placement's worst slack of -67.5 ps is over
 the -44 ps that the milestone asks of placed timing.
 
+The same 20-round route of the 1.8:1 placement with
+-critical_nets_percentage 10 (timing-driven net order, the other way to
+shorten the critical nets' detours) had not finished after 2.5 hours, in a
+second pass of its rounds, and was stopped, so it gives no figure.
+
 Not decided here: the requirements ask for a rectangle of about 2:1, and
 1.6:1 is further from it than 1.8:1. Not run: the flow's global-route
 stage with its repair, the fast corner on the route, detailed route.
