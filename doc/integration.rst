@@ -8,12 +8,13 @@ Operation and ports are described in *Torusknot-CCM specification* and
 Placement and pins
 ------------------
 
-The block is a rectangle of about 2:1 with the four link partitions in a
-row along its south edge. Each port's PHY pins are on the south edge on M5,
-in lane order, with the receive and transmit bits of one lane side by side
-and the port's clock pins in the middle of its span. Mesh pins are on the
-north edge, the ring input on the west edge and the ring output on the east
-edge, below the keep-out. Scan and test pins are on the west edge.
+The block is a rectangle of 586.170 x 367.200 um (1.6:1) with the four link
+partitions in a row along its south edge. Each port's PHY pins are on the
+south edge on M5, in lane order, with the receive and transmit bits of one
+lane side by side and the port's clock pins in the middle of its span. Mesh
+pins are on the north edge, the ring input on the west edge and the ring
+output on the east edge, below the keep-out. Scan and test pins are on the
+west edge.
 
 A 25 x 25 um area at the north-east corner is left free of cells and of the
 block's routing for the chip's ring-oscillator process and thermal monitor.

@@ -870,12 +870,16 @@ partitions, the partitions, a band for the four buses, the crossbar and the
 mesh interface, the bank row, a 10 um routing strip and a 2 um strip of top
 rows north of it. The strips of rows hold the buffers of the PHY and mesh
 pins. The band is at least 31
-um, and the outline is made at least 1/1.8 as tall as it is wide, with all
+um, and the outline is made at least 1/1.6 as tall as it is wide, with all
 the extra height in the band. The four partitions' buses run east-west
 through it, and at 31 um their horizontal demand was 118% of M2 and 82% of
 M4 at global route while the vertical layers stayed three quarters free
 (2026-12-25-top-grt-probe). At 2:1 (a 75 um band) the horizontal overflow
 fell by a fifth, and at 1.8:1 by a third more (2026-12-25-top-placement-8).
+At 1.8:1 (a 107 um band) 20 rounds of rip-up still left 1,728 units of
+overflow, and cleared the rest only by detours out of the nets' rows
+(2026-12-26-top-grt-timing). At 1.6:1 (148 um) the same rounds ended with no
+overflow (2026-12-26-top-outline-16).
 
 The two tracker SRAMs face each other across a 12.56 um pin channel at the
 north end of the tracker column. The eight data SRAMs stand in a row under
@@ -950,10 +954,10 @@ from its core, since its floorplan stage prints no breakdown.
      - 4 x 20,906.4 um2 = 83,625.5 um2
    * - core
      - 123.336 x 164.430 um
-     - 584.010 x 324.540 um
+     - 584.010 x 365.040 um
    * - die (four rows of margin)
      - 125.496 x 166.590 um, 20,906 um2
-     - 586.170 x 326.700 um, 191,502 um2 (1.8:1, see below)
+     - 586.170 x 367.200 um, 215,242 um2 (1.6:1, see below)
 
 The partition's core is sized by its target alone. The top's is not. At 2:1
 its 142,356 um2 would be 533.6 um wide, but the row of four partitions,
@@ -962,13 +966,17 @@ then asks for 292.0 um of core height, more than the 248.4 um of the stack
 of strips, partitions, 31 um band and bank row. On that outline the band was
 about 75 um, and global route of the top's placement still found too few
 horizontal tracks in the band and along the bank row (runs
-2026-12-25-top-placement-7 and 2026-12-25-top-placement-8). The outline is
-therefore 1.8:1, still about the 2:1 that the requirements ask for: core
-584.010 x 324.540 um, die 586.170 x 326.700 um (191,502 um2), a band of
-about 107 um, and the top's cells and SRAMs at about 29% of the 105,909 um2 of core
-beside the partitions instead of 52%. The band's height is what the buses
-need (see Floorplan), so the top's utilization is below its target by
-design.
+2026-12-25-top-placement-7 and 2026-12-25-top-placement-8). At 1.8:1
+(a band of about 107 um) global route cleared its overflow only by sending
+nets and clock nets out of their rows, which cost 641 ps of setup and 453 ps
+of hold (2026-12-26-top-grt-timing). The outline is therefore 1.6:1: core
+584.010 x 365.040 um, die 586.170 x 367.200 um (215,242 um2), a band of
+about 148 um, and the top's cells and SRAMs at about 24% of the 129,562 um2
+of core beside the partitions instead of 52%. The band's height is what the
+buses need (see Floorplan), so the top's utilization is below its target by
+design. Note that 1.6:1 is further from the requirements' rectangle of about
+2:1 than 1.8:1 was. We keep it because it is the first outline on which the
+top routes globally without detours.
 
 Clocks
 ~~~~~~

@@ -104,40 +104,46 @@ reason = "answer kind 3 is not defined on the link, so a partner never sends it 
 [power]
 sources.VDD = [
     ["M7", 28.752, 26.080], ["M7", 28.752, 76.080], ["M7", 28.752, 126.080], ["M7", 28.752, 176.080],
-    ["M7", 28.752, 226.080], ["M7", 28.752, 276.080], ["M7", 71.952, 26.080], ["M7", 71.952, 76.080],
-    ["M7", 71.952, 126.080], ["M7", 71.952, 176.080], ["M7", 71.952, 226.080], ["M7", 71.952, 276.080],
-    ["M7", 125.952, 26.080], ["M7", 125.952, 76.080], ["M7", 125.952, 126.080], ["M7", 125.952, 176.080],
-    ["M7", 125.952, 226.080], ["M7", 125.952, 276.080], ["M7", 179.952, 26.080], ["M7", 179.952, 76.080],
-    ["M7", 179.952, 126.080], ["M7", 179.952, 176.080], ["M7", 179.952, 226.080], ["M7", 179.952, 276.080],
+    ["M7", 28.752, 226.080], ["M7", 28.752, 276.080], ["M7", 28.752, 326.080], ["M7", 71.952, 26.080],
+    ["M7", 71.952, 76.080], ["M7", 71.952, 126.080], ["M7", 71.952, 176.080], ["M7", 71.952, 226.080],
+    ["M7", 71.952, 276.080], ["M7", 71.952, 326.080], ["M7", 125.952, 26.080], ["M7", 125.952, 76.080],
+    ["M7", 125.952, 126.080], ["M7", 125.952, 176.080], ["M7", 125.952, 226.080], ["M7", 125.952, 276.080],
+    ["M7", 125.952, 326.080], ["M7", 179.952, 26.080], ["M7", 179.952, 76.080], ["M7", 179.952, 126.080],
+    ["M7", 179.952, 176.080], ["M7", 179.952, 226.080], ["M7", 179.952, 276.080], ["M7", 179.952, 326.080],
     ["M7", 223.152, 26.080], ["M7", 223.152, 76.080], ["M7", 223.152, 126.080], ["M7", 223.152, 176.080],
-    ["M7", 223.152, 226.080], ["M7", 223.152, 276.080], ["M7", 277.152, 26.080], ["M7", 277.152, 76.080],
-    ["M7", 277.152, 126.080], ["M7", 277.152, 176.080], ["M7", 277.152, 226.080], ["M7", 277.152, 276.080],
-    ["M7", 331.152, 26.080], ["M7", 331.152, 76.080], ["M7", 331.152, 126.080], ["M7", 331.152, 176.080],
-    ["M7", 331.152, 226.080], ["M7", 331.152, 276.080], ["M7", 374.352, 26.080], ["M7", 374.352, 76.080],
-    ["M7", 374.352, 126.080], ["M7", 374.352, 176.080], ["M7", 374.352, 226.080], ["M7", 374.352, 276.080],
+    ["M7", 223.152, 226.080], ["M7", 223.152, 276.080], ["M7", 223.152, 326.080], ["M7", 277.152, 26.080],
+    ["M7", 277.152, 76.080], ["M7", 277.152, 126.080], ["M7", 277.152, 176.080], ["M7", 277.152, 226.080],
+    ["M7", 277.152, 276.080], ["M7", 277.152, 326.080], ["M7", 331.152, 26.080], ["M7", 331.152, 76.080],
+    ["M7", 331.152, 126.080], ["M7", 331.152, 176.080], ["M7", 331.152, 226.080], ["M7", 331.152, 276.080],
+    ["M7", 331.152, 326.080], ["M7", 374.352, 26.080], ["M7", 374.352, 76.080], ["M7", 374.352, 126.080],
+    ["M7", 374.352, 176.080], ["M7", 374.352, 226.080], ["M7", 374.352, 276.080], ["M7", 374.352, 326.080],
     ["M7", 428.352, 26.080], ["M7", 428.352, 76.080], ["M7", 428.352, 126.080], ["M7", 428.352, 176.080],
-    ["M7", 428.352, 226.080], ["M7", 428.352, 276.080], ["M7", 471.552, 26.080], ["M7", 471.552, 76.080],
-    ["M7", 471.552, 126.080], ["M7", 471.552, 176.080], ["M7", 471.552, 226.080], ["M7", 471.552, 276.080],
-    ["M7", 525.552, 26.080], ["M7", 525.552, 76.080], ["M7", 525.552, 126.080], ["M7", 525.552, 176.080],
-    ["M7", 525.552, 226.080], ["M7", 525.552, 276.080], ["M7", 579.552, 26.080], ["M7", 579.552, 76.080],
-    ["M7", 579.552, 126.080], ["M7", 579.552, 176.080], ["M7", 579.552, 226.080], ["M7", 579.552, 276.080],
+    ["M7", 428.352, 226.080], ["M7", 428.352, 276.080], ["M7", 428.352, 326.080], ["M7", 471.552, 26.080],
+    ["M7", 471.552, 76.080], ["M7", 471.552, 126.080], ["M7", 471.552, 176.080], ["M7", 471.552, 226.080],
+    ["M7", 471.552, 276.080], ["M7", 471.552, 326.080], ["M7", 525.552, 26.080], ["M7", 525.552, 76.080],
+    ["M7", 525.552, 126.080], ["M7", 525.552, 176.080], ["M7", 525.552, 226.080], ["M7", 525.552, 276.080],
+    ["M7", 525.552, 326.080], ["M7", 579.552, 26.080], ["M7", 579.552, 76.080], ["M7", 579.552, 126.080],
+    ["M7", 579.552, 176.080], ["M7", 579.552, 226.080], ["M7", 579.552, 276.080], ["M7", 579.552, 326.080],
 ]
 sources.VSS = [
     ["M7", 49.680, 51.080], ["M7", 49.680, 101.080], ["M7", 49.680, 151.080], ["M7", 49.680, 201.080],
-    ["M7", 49.680, 251.080], ["M7", 49.680, 301.080], ["M7", 103.680, 51.080], ["M7", 103.680, 101.080],
-    ["M7", 103.680, 151.080], ["M7", 103.680, 201.080], ["M7", 103.680, 251.080], ["M7", 103.680, 301.080],
-    ["M7", 146.880, 51.080], ["M7", 146.880, 101.080], ["M7", 146.880, 151.080], ["M7", 146.880, 201.080],
-    ["M7", 146.880, 251.080], ["M7", 146.880, 301.080], ["M7", 200.880, 51.080], ["M7", 200.880, 101.080],
-    ["M7", 200.880, 151.080], ["M7", 200.880, 201.080], ["M7", 200.880, 251.080], ["M7", 200.880, 301.080],
+    ["M7", 49.680, 251.080], ["M7", 49.680, 301.080], ["M7", 49.680, 351.080], ["M7", 103.680, 51.080],
+    ["M7", 103.680, 101.080], ["M7", 103.680, 151.080], ["M7", 103.680, 201.080], ["M7", 103.680, 251.080],
+    ["M7", 103.680, 301.080], ["M7", 103.680, 351.080], ["M7", 146.880, 51.080], ["M7", 146.880, 101.080],
+    ["M7", 146.880, 151.080], ["M7", 146.880, 201.080], ["M7", 146.880, 251.080], ["M7", 146.880, 301.080],
+    ["M7", 146.880, 351.080], ["M7", 200.880, 51.080], ["M7", 200.880, 101.080], ["M7", 200.880, 151.080],
+    ["M7", 200.880, 201.080], ["M7", 200.880, 251.080], ["M7", 200.880, 301.080], ["M7", 200.880, 351.080],
     ["M7", 254.880, 51.080], ["M7", 254.880, 101.080], ["M7", 254.880, 151.080], ["M7", 254.880, 201.080],
-    ["M7", 254.880, 251.080], ["M7", 254.880, 301.080], ["M7", 298.080, 51.080], ["M7", 298.080, 101.080],
-    ["M7", 298.080, 151.080], ["M7", 298.080, 201.080], ["M7", 298.080, 251.080], ["M7", 298.080, 301.080],
-    ["M7", 352.080, 51.080], ["M7", 352.080, 101.080], ["M7", 352.080, 151.080], ["M7", 352.080, 201.080],
-    ["M7", 352.080, 251.080], ["M7", 352.080, 301.080], ["M7", 406.080, 51.080], ["M7", 406.080, 101.080],
-    ["M7", 406.080, 151.080], ["M7", 406.080, 201.080], ["M7", 406.080, 251.080], ["M7", 406.080, 301.080],
+    ["M7", 254.880, 251.080], ["M7", 254.880, 301.080], ["M7", 254.880, 351.080], ["M7", 298.080, 51.080],
+    ["M7", 298.080, 101.080], ["M7", 298.080, 151.080], ["M7", 298.080, 201.080], ["M7", 298.080, 251.080],
+    ["M7", 298.080, 301.080], ["M7", 298.080, 351.080], ["M7", 352.080, 51.080], ["M7", 352.080, 101.080],
+    ["M7", 352.080, 151.080], ["M7", 352.080, 201.080], ["M7", 352.080, 251.080], ["M7", 352.080, 301.080],
+    ["M7", 352.080, 351.080], ["M7", 406.080, 51.080], ["M7", 406.080, 101.080], ["M7", 406.080, 151.080],
+    ["M7", 406.080, 201.080], ["M7", 406.080, 251.080], ["M7", 406.080, 301.080], ["M7", 406.080, 351.080],
     ["M7", 449.280, 51.080], ["M7", 449.280, 101.080], ["M7", 449.280, 151.080], ["M7", 449.280, 201.080],
-    ["M7", 449.280, 251.080], ["M7", 449.280, 301.080], ["M7", 503.280, 51.080], ["M7", 503.280, 101.080],
-    ["M7", 503.280, 151.080], ["M7", 503.280, 201.080], ["M7", 503.280, 251.080], ["M7", 503.280, 301.080],
-    ["M7", 546.480, 51.080], ["M7", 546.480, 101.080], ["M7", 546.480, 151.080], ["M7", 546.480, 201.080],
-    ["M7", 546.480, 251.080], ["M7", 546.480, 301.080],
+    ["M7", 449.280, 251.080], ["M7", 449.280, 301.080], ["M7", 449.280, 351.080], ["M7", 503.280, 51.080],
+    ["M7", 503.280, 101.080], ["M7", 503.280, 151.080], ["M7", 503.280, 201.080], ["M7", 503.280, 251.080],
+    ["M7", 503.280, 301.080], ["M7", 503.280, 351.080], ["M7", 546.480, 51.080], ["M7", 546.480, 101.080],
+    ["M7", 546.480, 151.080], ["M7", 546.480, 201.080], ["M7", 546.480, 251.080], ["M7", 546.480, 301.080],
+    ["M7", 546.480, 351.080],
 ]

@@ -42,7 +42,9 @@ global_route -congestion_report_file $build/reports/congestion.rpt -congestion_i
     -verbose {*}$congestion_flags
 
 # Repair on routed estimates. The router then reroutes only what changed.
-# A level may leave repair, or hold repair alone, to its ECO stage.
+# A level may leave repair to its ECO stage: at the top, repair_design on
+# global-route parasitics had not finished its first tenth of the nets
+# after 18 minutes.
 if {![info exists grt_repair] || $grt_repair} {
     estimate_parasitics -global_routing
     repair_design -slew_margin 20 -cap_margin 20

@@ -37,7 +37,7 @@ Figures name the run that made them (runs/README.rst).
 | tx_fclk window, ccm_port | within 120 ps of the falling edge | met routed and extracted, both corners (52.5 ps setup and 51.8 ps hold slack at slow) | 2026-12-24-port-route-5 |
 | tx_fclk window at ccm_top's pins | within 120 ps of the falling edge | +35.5 ps setup at slow after the top's tree, through the partition's rewritten view | 2026-12-25-top-cts-4 |
 | Utilization, ccm_port | 56% | 55.6% routed | 2026-12-25-port-route-7 (sign-off) |
-| Utilization, ccm_top | 52% | about 29% of the top's own core: the 1.8:1 outline gives the bus band the height its buses need (specification, Outline) | 2026-12-25-top-placement-8 floorplan |
+| Utilization, ccm_top | 52% | about 24% of the top's own core: the 1.6:1 outline gives the bus band the height its buses need (specification, Outline) | 2026-12-26-top-outline-16 floorplan |
 | core_clk insertion and skew, ccm_port alone | 600 ps, 100 ps | 375 ps, 134 ps after the tree, slow | 2026-12-24-port-route-2 |
 | core_clk insertion, ccm_top after the tree | 600 ps | not met: 444.2 to 689.1 ps at slow (244.9 ps skew), 269.9 to 384.1 ps at fast, on placement estimates; 247.5 to 1,205.3 ps at slow on the global route | 2026-12-26-top-grt-timing |
 | rx_fclk insertion and skew, ccm_port | 350 ps, 80 ps | 209 ps, 44 ps after the tree, slow | 2026-12-24-port-route-2 |
@@ -151,8 +151,9 @@ Figures name the run that made them (runs/README.rst).
   detail-routed until its route comes nearer its pins. A scratch outline
   of 1.6:1, with 40.5 um more band, routes with no overflow in 29 minutes
   and reads -262 ps of setup and -94 ps of hold on the route, but -67.5 ps
-  at placement (2026-12-26-top-outline-16); the outline is not changed
-  yet, since the requirements ask for about 2:1.
+  at placement (2026-12-26-top-outline-16). The outline is now 1.6:1,
+  further from the requirements' rectangle of about 2:1 than 1.8:1 was;
+  the specification's Outline gives the reason.
 - Insertion of core_clk at the top is over 600 ps (689 ps at slow) and
   its skew over 100 ps. The tree builder puts the top's 104 clock gates on
   a tree of their own and starts the register tree with ten delay buffers
@@ -171,7 +172,7 @@ Figures name the run that made them (runs/README.rst).
   bar, and signoff/pending says so.
 - Not yet done: the top's detailed route, GDS and sign-off run, flat timing on extracted netlists,
   the top's IR drop at the chip's feed points (the sources in
-  signoff/ccm_top.toml are taken from the 1.8:1 outline's power grid with
+  signoff/ccm_top.toml are taken from the 1.6:1 outline's power grid with
   scripts/power_sources.tcl).
 
 ## Using the repository
