@@ -283,8 +283,8 @@ $(T)/5_route.odb: $(T)/route.hash $(T)/5_1_grt.odb
 	$(call corner_timing,ccm_top,5_route,$(TOP_EARLY))
 
 $(T)/eco.hash: $(T)/route.hash $(P)/ccm_port.lef FORCE
-	$(call update_hash,$@,$(T)/route.hash $(P)/abstract.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/eco.tcl \
-	    flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
+	$(call update_hash,$@,$(T)/route.hash $(P)/abstract.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl \
+	    flow/ccm_top/settings_eco.tcl flow/scripts/eco.tcl flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
 $(T)/5_3_eco.odb: $(T)/eco.hash $(T)/5_route.odb
 	$(call openroad_stage,ccm_top,eco.tcl,5_3_eco_extract,ECO_STEP=extract $(TOP_ROUTED))
 	$(call openroad_stage,ccm_top,eco.tcl,5_3_eco,$(TOP_ROUTED))

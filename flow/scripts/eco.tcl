@@ -4,6 +4,9 @@
 # (ECO_STEP=extract) and the repair session reads its SPEF.
 source flow/scripts/setup.tcl
 source flow/$level/settings.tcl
+if {[file exists flow/$level/settings_eco.tcl]} {
+    source flow/$level/settings_eco.tcl
+}
 source flow/scripts/report_timing.tcl
 read_db $build/5_route.odb
 load_rc
