@@ -17,6 +17,24 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-26-top-route-2
+     - ccm_top
+     - 1.6:1 outline: the flow's global route with repair (make, 10,494 s), then the first detailed route (first pass 1 hour)
+     - -74.3 after repair; -312.3 after the reroute, slow alone
+     - -162,718 after the reroute
+     - -135.6 ps slow, -172.0 ps fast (clock latency 214 to 967 ps)
+     - 0
+     - 83,229 after the first detailed pass
+     - 18,836.5 after repair
+   * - 2026-12-26-top-route-2, partition
+     - ccm_port
+     - detailed route, ECO, final and views again on the current scripts, then sign-off (SIGNOFF PASS with --record)
+     - +6.0
+     - 0
+     - +10.3 ps
+     - 0
+     - 0 judged
+     - 11,218
    * - 2026-12-26-top-outline-16
      - ccm_top
      - scratch outline of 1.6:1 through its tree, then a 20-round global route (probe, slow corner alone)

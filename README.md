@@ -8,20 +8,18 @@ socket's mesh completes them, buffers incoming data lines until the mesh
 takes them, and keeps the credits on every link and toward the mesh. The link
 partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 
-![ccm_top after placement (2026-12-26-top-grt-timing), SRAMs in grey](runs/ccm_top_placed_12.png)
+![ccm_top after placement on the 1.6:1 outline (2026-12-26-top-outline-16), SRAMs in grey](runs/ccm_top_placed_outline16.png)
 
 The design is **not signed off**. The partition `ccm_port` is routed to
-GDS and signed off: its sign-off run of 2026-12-25-port-route-7 ends in
-SIGNOFF PASS (26 groups), and again after a rebuild from an empty build
-(2026-12-26-top-grt-timing). The top is placed on the frozen RTL and has a
-clock tree (-38.8 ps of setup at the slow corner, hold met at both
-corners), but it has no detailed route. Its global route clears the
-overflow to 1,728 units only by long detours, which leave -641 ps of setup
-and -453 ps of hold at each corner alone, the clock nets' latency spread
-from 248 to 1,205 ps (2026-12-26-top-grt-timing). The RTL is frozen at
-commit ab91b53: a later change needs a reason from a report, a review or a
-failing test. What is
-open is listed under *Status* and in signoff/pending.
+GDS and signed off: its sign-off run ends in SIGNOFF PASS (26 groups) on the
+current flow scripts (2026-12-26-top-route-2). The top is placed on the
+frozen RTL on a 1.6:1 outline and globally routed with no overflow, and its
+first detailed route is running, but it has no GDS or sign-off run yet. On
+its global route after repair it reads -312 ps of setup and -172 ps of hold
+at a corner alone, because the registers' core_clk latency spreads from 214
+to 967 ps (2026-12-26-top-route-2). The RTL is frozen at commit ab91b53: a
+later change needs a reason from a report, a review or a failing test. What
+is open is listed under *Status* and in signoff/pending.
 
 ## Targets and results
 
@@ -33,13 +31,13 @@ Figures name the run that made them (runs/README.rst).
 | ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,453 | 2026-12-23-ci-flow |
 | ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | 98,421 | 2026-12-25-top-placement-5, see the specification's "Cell counts" |
 | core_clk setup at placement, ccm_port, SS | WNS no worse than -44 ps | -1.4 ps (1 endpoint) | 2026-12-24-port-route-4 (placement) |
-| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | -27.6 ps (mesh_in_class into the mesh interface's push flags, 8 levels), 25 endpoints, -0.29 ns, through make on the frozen RTL | 2026-12-26-top-grt-timing (placement 12) |
+| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | not met on the 1.6:1 outline: -67.5 ps, 273 endpoints, -5.22 ns, through make on the frozen RTL (-27.6 ps on the 1.8:1 outline, 2026-12-26-top-grt-timing) | 2026-12-26-top-outline-16 |
 | tx_fclk window, ccm_port | within 120 ps of the falling edge | met routed and extracted, both corners (52.5 ps setup and 51.8 ps hold slack at slow) | 2026-12-24-port-route-5 |
 | tx_fclk window at ccm_top's pins | within 120 ps of the falling edge | +35.5 ps setup at slow after the top's tree, through the partition's rewritten view | 2026-12-25-top-cts-4 |
 | Utilization, ccm_port | 56% | 55.6% routed | 2026-12-25-port-route-7 (sign-off) |
 | Utilization, ccm_top | 52% | about 24% of the top's own core: the 1.6:1 outline gives the bus band the height its buses need (specification, Outline) | 2026-12-26-top-outline-16 floorplan |
 | core_clk insertion and skew, ccm_port alone | 600 ps, 100 ps | 375 ps, 134 ps after the tree, slow | 2026-12-24-port-route-2 |
-| core_clk insertion, ccm_top after the tree | 600 ps | not met: 444.2 to 689.1 ps at slow (244.9 ps skew), 269.9 to 384.1 ps at fast, on placement estimates; 247.5 to 1,205.3 ps at slow on the global route | 2026-12-26-top-grt-timing |
+| core_clk insertion, ccm_top after the tree | 600 ps | not met: 202.2 to 743.7 ps at slow on placement estimates; 214.0 to 967.2 ps at slow on the global route after repair | 2026-12-26-top-outline-16, 2026-12-26-top-route-2 |
 | rx_fclk insertion and skew, ccm_port | 350 ps, 80 ps | 209 ps, 44 ps after the tree, slow | 2026-12-24-port-route-2 |
 | Receive capture spread, lane and port | 40 ps, 80 ps | 24.6 ps, 39.1 ps routed, slow (16.3, 24.4 fast) | 2026-12-24-port-route-5, `make lane-skew-slow lane-skew-fast` |
 | Mutants, all draw / control draw (ccm_top) | 85% / 70% | 90% (27 of 30) / 95% (19 of 20); survivors argued under Status | CI on commit 94b5537 (`signoff run --only lock,design,bench,mutants,coverage`) |
@@ -49,12 +47,12 @@ Figures name the run that made them (runs/README.rst).
 | Protocol model check | no error, each under 5 minutes | pass | `make model` |
 | SLVT share | at most 32% | 17.6% ccm_port, 10.3% ccm_top, placed | 2026-12-23-ci-flow and 2026-12-24-top-placement run A, `scripts/floorplan_report.tcl` |
 | Mutants, ccm_port's draw | 85% | 86.7% (26 of 30); control draw 90% (18 of 20) | 2026-12-25-port-route-7 (sign-off) |
-| IR drop, ccm_port | 0.8% | 0.27% | 2026-12-25-port-route-7 (sign-off) |
-| core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +1.6 ps setup, +3.9 ps hold | 2026-12-25-port-route-7 |
-| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -38.8 ps setup at slow (242 endpoints, -1.68 ns); hold met at slow, both met at fast; placement parasitics, each corner alone | 2026-12-26-top-grt-timing |
-| core_clk setup and hold, ccm_top on its global route, SS / FF | met | -641.1 ps setup and -452.9 ps hold at slow, -441.7 ps hold at fast, 1,728 units of overflow, no repair | 2026-12-26-top-grt-timing |
-| core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 26.4 ps; clock slew 55.2 ps | 2026-12-25-port-route-7 (sign-off) |
-| Power, ccm_port, workload at SS | | 14.52 mW | 2026-12-25-port-route-7 (sign-off) |
+| IR drop, ccm_port | 0.8% | 0.27% | 2026-12-26-top-route-2 (sign-off) |
+| core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +6.0 ps setup, +10.3 ps hold | 2026-12-26-top-route-2 (sign-off, commit 0a12caa) |
+| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -68.0 ps setup at slow (89 endpoints, -0.40 ns), -2.5 ps hold at slow (6), both met at fast; placement parasitics, each corner alone | 2026-12-26-top-outline-16 |
+| core_clk setup and hold, ccm_top on its global route, SS / FF | met | after the stage's repair and reroute: -312.3 ps setup (3,260 endpoints) and -135.6 ps hold at slow, -4.8 ps setup and -172.0 ps hold (2,985) at fast; no overflow | 2026-12-26-top-route-2 |
+| core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 28.1 ps; clock slew 55.0 ps | 2026-12-26-top-route-2 (sign-off) |
+| Power, ccm_port, workload at SS | | 14.58 mW | 2026-12-26-top-route-2 (sign-off) |
 | Flat timing, core_clk through the hierarchy, top IR drop | see the specification | not measured (top not routed) | |
 
 ## Status
@@ -129,30 +127,27 @@ Figures name the run that made them (runs/README.rst).
 - Partition: routed, with the ECO stage (extraction in a session of its
   own, slow clock leaves split, a full reroute from the guides when a pin
   loses its access); its sign-off run ends in SIGNOFF PASS
-  (2026-12-25-port-route-7). Its timing views now carry tx_fclk as an
+  (2026-12-25-port-route-7, and again on the current scripts in
+  2026-12-26-top-route-2). Its timing views now carry tx_fclk as an
   inverting arc from tx_clk (the view writer gave it a negative delay),
   which made the top's transmit window read as in the partition.
 - Top: placed through make on the frozen RTL on the partition's
-  global-route views (placement 12), -27.6 ps over 25 endpoints at the
-  slow corner with ideal clocks, and given its tree: -38.8 ps setup over
-  242 endpoints at slow, hold met at both corners
-  (2026-12-26-top-grt-timing). The write multiplexers sit in rows under
-  their bank channels and a 10 um strip without rows lies over the bank
-  row, which took the overflow after 20 rounds from 64,487 units
-  (2026-12-26-top-grt-20) to 1,567 and 1,728 (2026-12-26-top-write-mux,
-  2026-12-26-top-grt-timing). The rounds clear it by detours: they
-  lengthen the signal nets' guides by a quarter and the clock nets' by a
-  fifth, and the most detoured nets leave their rows in y for tracks above
-  or below, so that the route reads -641 ps of setup and -453 ps of hold
-  at each corner alone, with the registers' clock latency spread from 248
-  to 1,205 ps. Even without rounds the route reads 120 ps worse than
-  placement's estimates (weak drivers on long wires), so the top's
-  global-route stage now repairs setup on the route. The top is not
-  detail-routed until its route comes nearer its pins. A scratch outline
-  of 1.6:1, with 40.5 um more band, routes with no overflow in 29 minutes
-  and reads -262 ps of setup and -94 ps of hold on the route, but -67.5 ps
-  at placement (2026-12-26-top-outline-16). The outline is now 1.6:1,
-  further from the requirements' rectangle of about 2:1 than 1.8:1 was;
+  global-route views. On the 1.8:1 outline (placement 12) it placed at
+  -27.6 ps, but 20 rounds of global route left 1,728 units of overflow and
+  cleared the rest by detours, which read -641 ps of setup and -453 ps of
+  hold at each corner alone (2026-12-26-top-grt-timing). The outline is
+  now 1.6:1, with 40.5 um more band: it places at -67.5 ps over 273
+  endpoints, over the -44 ps asked of placed timing, and has -68.0 ps after
+  its tree (2026-12-26-top-outline-16). The flow's global-route stage routes
+  it with no overflow in 40 minutes. Its setup repair took the worst path
+  from -290 to -74 ps, but the legalization after it moved every cell by a
+  site or so and the reroute then moved the clock nets too, which left
+  -312 ps of setup and -172 ps of hold at a corner alone, with the
+  registers' latency from 214 to 967 ps (2026-12-26-top-route-2). The
+  top's ECO stage passes its routed block on unrepaired until the tree is
+  mended. The first detailed route of the top left 83,229 violations
+  after its first pass (an hour on 8 threads, 40 GB). The outline of 1.6:1
+  is further from the requirements' rectangle of about 2:1 than 1.8:1 was;
   the specification's Outline gives the reason.
 - Insertion of core_clk at the top is over 600 ps (689 ps at slow) and
   its skew over 100 ps. The tree builder puts the top's 104 clock gates on
