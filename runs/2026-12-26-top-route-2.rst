@@ -56,6 +56,51 @@ data buffer's read-bank registers and end in the line slots (-312 ps, 11
 levels), and at the drain request registers into the SRAMs' chip enables
 (-276 ps, 17 levels).
 
+Where the latency goes
+----------------------
+
+The tree database of this run, timed at the slow corner alone on placement
+estimates (a scratch script, reading each register's clock arrival and
+the partitions' core_clk pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - count
+     - earliest
+     - median
+     - latest
+   * - u_mesh_if registers
+     - 6,758
+     - 628.3 ps
+     - 694.0 ps
+     - 743.7 ps
+   * - u_data_buffer registers
+     - 3,817
+     - 592.9 ps
+     - 686.4 ps
+     - 742.9 ps
+   * - u_tracker registers
+     - 8,027
+     - 659.4 ps
+     - 707.8 ps
+     - 729.1 ps
+   * - partition core_clk pins (u_port1, u_port2, u_port0, u_port3)
+     - 4
+     - 233.6 ps
+     -
+     - 343.7 ps
+
+The partition's view puts its registers' mean 339.3 ps behind its pin, so
+its registers sit at about 573 to 683 ps, and the top's registers at about
+700 ps, near the latest of them. The tree builder inserted 79 delay
+buffers in the top's trees (CTS-0037). The four
+pins themselves are 110 ps apart: the two outer partitions are clocked
+later than the inner two. Balancing the four pins against each other, at
+about the inner ones' latency, would let the top's registers come earlier
+by about as much.
+
 Fix that follows: the stage's legalization should move only the new and
 resized cells, as the ECO stage does, so that the clock nets keep their
 route. Not done in this run.
