@@ -120,12 +120,16 @@ Started from 5_1_grt.odb at 18:57 on 8 threads.
 
 ::
 
+    [INFO DRT-0195] Start 0th optimization iteration.
     [INFO DRT-0199]   Number of violations = 83229.
     [INFO DRT-0267] cpu time = 07:20:05, elapsed time = 00:59:38, memory = 36165.76 (MB), peak = 40097.86 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 23752.
+    [INFO DRT-0267] cpu time = 07:19:06, elapsed time = 00:58:57, memory = 35648.13 (MB), peak = 41086.42 (MB)
 
-The first pass left 83,229 violations after an hour (the partition's first
-pass leaves 21,932 in 7 minutes), and the second pass was at 66,622 a third
-of the way through.
+Iteration 0 left 83,229 violations after an hour, and iteration 1 left
+23,752 after another hour, at a peak of 41 GB. The partition's route went
+21,932, 3,026, 1,921, 32 and then 0 in under 20 minutes.
 
 The partition
 -------------
