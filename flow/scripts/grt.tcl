@@ -46,29 +46,36 @@ global_route -congestion_report_file $build/reports/congestion.rpt -congestion_i
 # global-route parasitics had not finished its first tenth of the nets
 # after 18 minutes.
 if {![info exists grt_repair] || $grt_repair} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
     estimate_parasitics -global_routing
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     if {![info exists grt_hold_repair] || $grt_hold_repair} {
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
     }
-    # The tree's cells stay where they are while the new buffers are legalized,
-    # so that the incremental route leaves the clock nets alone. Moved, the
-    # DAT header queue's row roots were rerouted through the full queue and
-    # came out up to 120 ps late.
-    set tree_cells {}
+
+    # Only new and resized cells move while they are legalized, so that the
+    # incremental route leaves the other nets, and the clock nets above all,
+    # as they are. With only the tree's cells held, legalization moved all
+    # of the top's 124,018 cells and the reroute took their clock wires too:
+    # the registers' latency at slow was then 214-967 ps, against 207-885 ps
+    # on a route of the same placement without repair.
+    set held {}
     foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|clkload|delaybuf|fclk_delay)_} [$inst getName]]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend tree_cells $inst
-            }
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
         }
     }
     global_route -start_incremental
     set_placement_padding -global -left 1 -right 1
     detailed_placement
-    foreach inst $tree_cells {
+    foreach inst $held {
         $inst setPlacementStatus PLACED
     }
     global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt {*}$congestion_flags
