@@ -101,9 +101,11 @@ later than the inner two. Balancing the four pins against each other, at
 about the inner ones' latency, would let the top's registers come earlier
 by about as much.
 
-Fix that follows: the stage's legalization should move only the new and
-resized cells, as the ECO stage does, so that the clock nets keep their
-route. Not done in this run.
+Fix that follows: the stage's legalization moves only the new and resized
+cells, as the ECO stage's does, so that the clock nets keep their route
+(commit 907dbe6). It has not run yet. Since every level's global-route
+stage reads grt.tcl, both levels run again from the partition's global
+route.
 
 ECO
 ---

@@ -59,8 +59,8 @@ if {![info exists grt_repair] || $grt_repair} {
 
     # Only new and resized cells move while they are legalized, so that the
     # incremental route leaves the other nets, and the clock nets above all,
-    # as they are. With only the tree's cells held, legalization moved all
-    # of the top's 124,018 cells and the reroute took their clock wires too:
+    # as they are. With only the tree's cells held, legalization took all of
+    # the top's 124,018 cells and the reroute took their clock wires too:
     # the registers' latency at slow was then 214-967 ps, against 207-885 ps
     # on a route of the same placement without repair.
     set held {}

@@ -131,37 +131,43 @@ Figures name the run that made them (runs/README.rst).
   2026-12-26-top-route-2). Its timing views now carry tx_fclk as an
   inverting arc from tx_clk (the view writer gave it a negative delay),
   which made the top's transmit window read as in the partition.
-- Top: placed through make on the frozen RTL on the partition's
-  global-route views. On the 1.8:1 outline (placement 12) it placed at
-  -27.6 ps, but 20 rounds of global route left 1,728 units of overflow and
-  cleared the rest by detours, which read -641 ps of setup and -453 ps of
-  hold at each corner alone (2026-12-26-top-grt-timing). The outline is
-  now 1.6:1, with 40.5 um more band: it places at -67.5 ps over 273
-  endpoints, over the -44 ps asked of placed timing, and has -68.0 ps after
-  its tree (2026-12-26-top-outline-16). The flow's global-route stage routes
-  it with no overflow in 40 minutes. Its setup repair took the worst path
-  from -290 to -74 ps, but the legalization after it moved every cell by a
-  site or so and the reroute then moved the clock nets too, which left
+- Top: placed through make on the frozen RTL on the partition's global-route
+  views. On the 1.8:1 outline (placement 12) it placed at -27.6 ps, but 20
+  rounds of global route left 1,728 units of overflow and cleared the rest
+  by detours, which read -641 ps of setup and -453 ps of hold at each
+  corner alone (2026-12-26-top-grt-timing). The outline is now 1.6:1, with
+  40.5 um more band: it places at -67.5 ps over 273 endpoints, over the
+  -44 ps asked of placed timing, and has -68.0 ps after its tree
+  (2026-12-26-top-outline-16). The flow's global-route stage routes it
+  with no overflow in 40 minutes. Its setup repair took the worst path
+  from -290 to -74 ps, but the legalization after it took every cell (0.1 um
+  on average, up to 26.7 um) and the reroute then moved the clock nets too, which left
   -312 ps of setup and -172 ps of hold at a corner alone, with the
   registers' latency from 214 to 967 ps (2026-12-26-top-route-2). The
   top's ECO stage passes its routed block on unrepaired until the tree is
-  mended. The first detailed route of the top left 83,229 violations
-  after its first pass (an hour on 8 threads, 40 GB). The outline of 1.6:1
-  is further from the requirements' rectangle of about 2:1 than 1.8:1 was;
-  the specification's Outline gives the reason.
-- Insertion of core_clk at the top is over 600 ps (689 ps at slow) and
-  its skew over 100 ps. The tree builder puts the top's 104 clock gates on
-  a tree of their own and starts the register tree with ten delay buffers
-  (215 ps at slow); whether that share can be cut has not been tried. The partition's own tree spans 277 to 384 ps behind
-  its pin, from the clock pin at its north edge to the transmit lanes at
-  its south edge, and -balance_levels or larger clusters did not change it
-  (2026-12-25-port-tree-study). A trunk of the partition's own took its
-  latest register to 349 ps and its skew to 95.6 ps in a scratch run, for
-  2.7 ps of setup; it was not kept, since the top would still be over 600 ps
-  (2026-12-26-port-tree-trunk).
+  mended, and the global-route stage's legalization now moves only new and
+  resized cells (not yet run). The top's first detailed route left 83,229
+  violations after its first iteration and 23,752 after its second, an
+  hour each on 8 threads at 41 GB, and had not ended when its record was
+  written. The outline of 1.6:1 is further from the requirements'
+  rectangle of about 2:1 than 1.8:1 was; the specification's Outline gives
+  the reason.
+- Insertion of core_clk at the top is over 600 ps (744 ps at slow after the
+  tree, 967 ps on the global route) and its skew over 100 ps. On the 1.6:1
+  outline's tree the four partitions' clock pins are 234 to 344 ps, the
+  outer two later, so the partitions' registers sit at about 573 to 683 ps
+  and the top's at a median of about 700 ps, with 79 delay buffers in the
+  top's trees (2026-12-26-top-route-2). Balancing the four pins against
+  each other has not been tried. The partition's own tree spans 277 to 384
+  ps behind its pin, from the clock pin at its north edge to the transmit
+  lanes at its south edge, and -balance_levels or larger clusters did not
+  change it (2026-12-25-port-tree-study). A trunk of the partition's own
+  took its latest register to 349 ps and its skew to 95.6 ps in a scratch
+  run, for 2.7 ps of setup; it was not kept, since the top would still be
+  over 600 ps (2026-12-26-port-tree-trunk).
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
-  a286bed, 94b5537, ec3c0b8 and ae6e4d6 (`make ci`, 8 of 8) in 39, 31, 31
-  and 20 minutes on a machine shared with the flow.
+  a286bed, 94b5537, ec3c0b8, ae6e4d6 and 0a12caa (`make ci`, 8 of 8) in
+  39, 31, 31, 20 and 27 minutes on a machine shared with the flow.
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
