@@ -130,8 +130,45 @@ Started from 5_1_grt.odb at 18:57 on 8 threads.
     [INFO DRT-0267] cpu time = 07:19:06, elapsed time = 00:58:57, memory = 35648.13 (MB), peak = 41086.42 (MB)
 
 Iteration 0 left 83,229 violations after an hour, and iteration 1 left
-23,752 after another hour, at a peak of 41 GB. The partition's route went
-21,932, 3,026, 1,921, 32 and then 0 in under 20 minutes.
+23,752 after another hour, at a peak of 41 GB. Then it converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - violations
+     - 21,731
+     - 2,650
+     - 1,075
+     - 663
+     - 447
+     - 362
+     - 338
+     - 242
+     - 185
+     - 98
+     - 52
+     - 52
+     - 9
+
+At 22:58, four hours in, it was in its stubborn-tile iterations with 9
+violations left, and it had not ended when this record was written, so
+the routed database, its DRC report and its timing are not in this
+record. The partition's route went 21,932, 3,026, 1,921, 32 and then 0 in
+under 20 minutes.
 
 The partition
 -------------
@@ -147,5 +184,6 @@ The cause was not looked into.
 Not run
 -------
 
-The top's final stage, GDS and sign-off run, flat timing, IR drop and lane
-skew at the top.
+The end of the top's detailed route, its ECO and final stages, GDS and
+sign-off run, flat timing, IR drop and lane skew at the top. The partition's
+ECO, final and view stages, which commit b9176a9 makes run again.

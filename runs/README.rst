@@ -19,12 +19,12 @@ is standard-cell area without fill.
      - Area (um2)
    * - 2026-12-26-top-route-2
      - ccm_top
-     - 1.6:1 outline: the flow's global route with repair (make, 10,494 s), then the first detailed route (first pass 1 hour)
+     - 1.6:1 outline: the flow's global route with repair (make, 10,494 s), then the first detailed route (not ended after 4 hours)
      - -74.3 after repair; -312.3 after the reroute, slow alone
      - -162,718 after the reroute
      - -135.6 ps slow, -172.0 ps fast (clock latency 214 to 967 ps)
      - 0
-     - 83,229 after the first detailed pass
+     - 9 after 14 detailed iterations (83,229 after the first)
      - 18,836.5 after repair
    * - 2026-12-26-top-route-2, partition
      - ccm_port

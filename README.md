@@ -148,8 +148,8 @@ Figures name the run that made them (runs/README.rst).
   mended, and the global-route stage's legalization now moves only new and
   resized cells (not yet run). The top's first detailed route left 83,229
   violations after its first iteration and 23,752 after its second, an
-  hour each on 8 threads at 41 GB, and had not ended when its record was
-  written. The outline of 1.6:1 is further from the requirements'
+  hour each on 8 threads at 41 GB, and 9 after its fourteenth, four hours
+  in; it had not ended when its record was written. The outline of 1.6:1 is further from the requirements'
   rectangle of about 2:1 than 1.8:1 was; the specification's Outline gives
   the reason.
 - Insertion of core_clk at the top is over 600 ps (744 ps at slow after the
@@ -166,8 +166,9 @@ Figures name the run that made them (runs/README.rst).
   run, for 2.7 ps of setup; it was not kept, since the top would still be
   over 600 ps (2026-12-26-port-tree-trunk).
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
-  a286bed, 94b5537, ec3c0b8, ae6e4d6 and 0a12caa (`make ci`, 8 of 8) in
-  39, 31, 31, 20 and 27 minutes on a machine shared with the flow.
+  a286bed, 94b5537, ec3c0b8, ae6e4d6, 0a12caa and 75dff47 (`make ci`, 8 of
+  8) in 39, 31, 31, 20, 27 and 25 minutes on a machine shared with the
+  flow.
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
