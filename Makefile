@@ -8,7 +8,9 @@
 # Each stage keeps a hash of its inputs (sources, scripts, settings and the
 # previous stage's hash) in build/LEVEL/STAGE.hash and runs again only when
 # that hash changes, so an edit restarts the flow at the first stage that
-# reads the edited file.
+# reads the edited file. The top's settings of one stage on (clock tree,
+# global route, detailed route, ECO) are in flow/ccm_top/settings_STAGE.tcl,
+# hashed into that stage, and the stages after it through its hash.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -263,7 +265,7 @@ $(T)/3_place.odb: $(T)/place.hash $(T)/2_3_scan.odb
 
 $(T)/cts.hash: $(T)/place.hash $(GRT_VIEWS)/ccm_port.lef FORCE
 	$(call update_hash,$@,$(T)/place.hash $(P)/abstract_grt.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl \
-	    flow/scripts/cts.tcl flow/scripts/cts_hold.tcl flow/scripts/scan_restitch.tcl flow/scripts/macro_clocks.tcl \
+	    flow/ccm_top/settings_cts.tcl flow/scripts/cts.tcl flow/scripts/cts_hold.tcl flow/scripts/scan_restitch.tcl flow/scripts/macro_clocks.tcl \
 	    flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
 $(T)/4_cts.odb: $(T)/cts.hash $(T)/3_place.odb
 	$(call openroad_stage,ccm_top,cts.tcl,4_cts,$(TOP_EARLY))
@@ -271,13 +273,14 @@ $(T)/4_cts.odb: $(T)/cts.hash $(T)/3_place.odb
 	$(call corner_timing,ccm_top,4_cts,$(TOP_EARLY))
 
 $(T)/grt.hash: $(T)/cts.hash FORCE
-	$(call update_hash,$@,$(T)/cts.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/grt.tcl \
+	$(call update_hash,$@,$(T)/cts.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/ccm_top/settings_grt.tcl flow/scripts/grt.tcl \
 	    flow/scripts/report_timing.tcl constraints/ccm_top.func.sdc)
 $(T)/5_1_grt.odb: $(T)/grt.hash $(T)/4_cts.odb
 	$(call openroad_stage,ccm_top,grt.tcl,5_1_grt,$(TOP_EARLY))
 
 $(T)/route.hash: $(T)/grt.hash FORCE
-	$(call update_hash,$@,$(T)/grt.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/scripts/detail_route.tcl)
+	$(call update_hash,$@,$(T)/grt.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/ccm_top/settings_route.tcl \
+	    flow/scripts/detail_route.tcl)
 $(T)/5_route.odb: $(T)/route.hash $(T)/5_1_grt.odb
 	$(call openroad_stage,ccm_top,detail_route.tcl,5_2_route,$(TOP_EARLY))
 	$(call corner_timing,ccm_top,5_route,$(TOP_EARLY))

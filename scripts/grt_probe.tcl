@@ -8,6 +8,13 @@
 #       [TIMING=1 CORNER_VIEW=slow] openroad -no_init -threads 4 -exit scripts/grt_probe.tcl
 source flow/scripts/setup.tcl
 source flow/$level/settings.tcl
+# The level's settings of this stage and the stages before it, where a
+# level keeps them apart from settings.tcl
+foreach settings_stage {cts grt} {
+    if {[file exists flow/$level/settings_$settings_stage.tcl]} {
+        source flow/$level/settings_$settings_stage.tcl
+    }
+}
 source flow/scripts/report_timing.tcl
 read_db $::env(DB)
 load_rc

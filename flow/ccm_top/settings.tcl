@@ -1,4 +1,8 @@
-# ccm_top settings of the team's stages
+# ccm_top settings of the team's stages: floorplan, scan and placement,
+# and those that later stages share. The settings that act from one later
+# stage on are in that stage's file (settings_cts.tcl, settings_grt.tcl,
+# settings_route.tcl, settings_eco.tcl), which is hashed into that stage
+# alone, so that a change there starts the flow where it acts.
 
 # Floorplan
 set core_utilization 0.52
@@ -60,19 +64,6 @@ set scan_enable_bin 10.0
 # Tie cells at most this far from their loads, in um
 set tie_separation 5.0
 
-# Clock trees, LVT like the flops. The partitions' core_clk pins are
-# balanced by the latency that their timing views give.
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_cluster_size 12
-set cts_cluster_diameter 20
-# Double-spaced wires on the tree's root nets only
-set cts_ndr root_only
-# SRAMs are clocked this far ahead of the registers' mean, in ps, for the
-# 50 ps hold of their inputs; their read paths gain as much
-set sram_clock_lead 40
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
-
 # Timing repair after the tree, in ps
 set setup_margin 5
 set hold_margin 5
@@ -80,26 +71,3 @@ set hold_margin 5
 # Routing
 set max_routing_layer M7
 set max_supply_layer M7
-# Share of each layer's tracks that global routing leaves free. The
-# partition's 0.5 on M2 and 0.25 above left 120,348 units of overflow after
-# five rounds at the top, whose own cells stand at about 30% beside the
-# partitions and so take far fewer tracks for their pins. With these and ten
-# rounds a placement on this outline came to 13,055.
-set route_layer_adjustment {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
-set grt_congestion_iterations 20
-set grt_allow_congestion 1
-# The router drops the tree's non-default rule eight nets a round on
-# overflow, and the top has 252 such nets, so they route without it
-set route_clock_ndr 0
-# Setup is repaired on the global route's parasitics. On a route without
-# rip-up rounds the tracker's worst path read 150 ps slower than on
-# placement's estimates, mostly one weak driver on a long wire. Hold is not
-# repaired here. After the rounds the clock nets' detours spread the
-# registers' latency from 444-689 ps to 248-1205 ps, which hold buffers
-# cannot mend, and with both corners in one session the gated clocks take
-# the slow corner's latency at the fast one too.
-set grt_repair 1
-set grt_hold_repair 0
-# The kit's LEFs have no antenna rules and no diode cell
-set antenna_diode ""
-set antenna_ratio_margin 20

@@ -6,6 +6,13 @@
 # corner at a time, so this pass repairs hold as it will be judged.
 source flow/scripts/setup.tcl
 source flow/$level/settings.tcl
+# The level's settings of this stage and the stages before it, where a
+# level keeps them apart from settings.tcl
+foreach settings_stage {cts} {
+    if {[file exists flow/$level/settings_$settings_stage.tcl]} {
+        source flow/$level/settings_$settings_stage.tcl
+    }
+}
 source flow/scripts/report_timing.tcl
 read_db $build/4_cts.odb
 load_rc

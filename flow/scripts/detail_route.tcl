@@ -1,6 +1,13 @@
 # Antenna repair and detailed route from the global-route database
 source flow/scripts/setup.tcl
 source flow/$level/settings.tcl
+# The level's settings of this stage and the stages before it, where a
+# level keeps them apart from settings.tcl
+foreach settings_stage {cts grt route} {
+    if {[file exists flow/$level/settings_$settings_stage.tcl]} {
+        source flow/$level/settings_$settings_stage.tcl
+    }
+}
 read_db $build/5_1_grt.odb
 set_dont_use $dont_use
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer

@@ -4,8 +4,12 @@
 # (ECO_STEP=extract) and the repair session reads its SPEF.
 source flow/scripts/setup.tcl
 source flow/$level/settings.tcl
-if {[file exists flow/$level/settings_eco.tcl]} {
-    source flow/$level/settings_eco.tcl
+# The level's settings of this stage and the stages before it, where a
+# level keeps them apart from settings.tcl
+foreach settings_stage {cts grt route eco} {
+    if {[file exists flow/$level/settings_$settings_stage.tcl]} {
+        source flow/$level/settings_$settings_stage.tcl
+    }
 }
 source flow/scripts/report_timing.tcl
 read_db $build/5_route.odb

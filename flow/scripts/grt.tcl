@@ -1,6 +1,13 @@
 # Global route and repair on its parasitics; writes 5_1_grt.odb
 source flow/scripts/setup.tcl
 source flow/$level/settings.tcl
+# The level's settings of this stage and the stages before it, where a
+# level keeps them apart from settings.tcl
+foreach settings_stage {cts grt} {
+    if {[file exists flow/$level/settings_$settings_stage.tcl]} {
+        source flow/$level/settings_$settings_stage.tcl
+    }
+}
 source flow/scripts/report_timing.tcl
 read_db $build/4_cts.odb
 load_rc

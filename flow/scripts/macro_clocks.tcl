@@ -218,3 +218,57 @@ if {[info commands ::legalize_padded] eq ""} {
         }
     }
 }
+
+# The partitions and SRAMs join the register tree once it is built: the
+# partitions from the root, the registers delayed by what the partitions'
+# port registers lack, the SRAMs on the tree nets nearest their target
+proc join_macro_clocks {sram_clock_pins port_clock_pins} {
+    global port_views sram_clock_lead
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    source $port_views/ccm_port_slow_latency.tcl
+    set port_mean [dict get $port_latency core_clk]
+
+    # Partitions straight from the root through repeated stubs. The
+    # registers and clock gates then come later by what the partitions'
+    # port registers still lack.
+    set stub_ends {}
+    set index 0
+    foreach {pin net} $port_clock_pins {
+        $pin connect $net
+        incr index
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach {pin net} $port_clock_pins {
+        lappend stub_ends [repeat_stub $pin $net port_clock_$index]
+        incr index
+    }
+    estimate_parasitics -placement
+    set port_arrival 0.0
+    foreach {pin net} $port_clock_pins {
+        set port_arrival [expr {$port_arrival + [get_property [get_pins "[[$pin getInst] getName]/core_clk"] arrival_max_rise]}]
+    }
+    set port_arrival [expr {$port_arrival / ([llength $port_clock_pins] / 2)}]
+    set registers_mean [mean_register_latency core_clk]
+    puts [format "Macro clocks: partition pins %.1f ps, port registers %.1f ps behind them, registers' mean %.1f ps" \
+              $port_arrival $port_mean $registers_mean]
+    set lack [expr {$port_arrival + $port_mean - $registers_mean}]
+    if {$lack > 10.0} {
+        delay_root [lindex $port_clock_pins 1] $stub_ends $lack
+        estimate_parasitics -placement
+        set registers_mean [mean_register_latency core_clk]
+        puts [format "Macro clocks: registers' mean %.1f ps" $registers_mean]
+    }
+
+    # SRAMs ahead of the registers by the lead
+    set joins {}
+    set index 0
+    foreach {pin net} $sram_clock_pins {
+        set target [expr {$registers_mean - $sram_clock_lead}]
+        lassign [choose_tree_net $pin $net $target] chosen estimate
+        lappend joins $pin $chosen $target $estimate sram_clock_$index
+        incr index
+    }
+    attach_clock_pins $joins
+}

@@ -1,0 +1,22 @@
+# ccm_top settings of the global-route stage
+
+# Share of each layer's tracks that global routing leaves free. The
+# partition's 0.5 on M2 and 0.25 above left 120,348 units of overflow after
+# five rounds at the top, whose own cells stand at about 30% beside the
+# partitions and so take far fewer tracks for their pins. With these and ten
+# rounds a placement on this outline came to 13,055.
+set route_layer_adjustment {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set grt_congestion_iterations 20
+set grt_allow_congestion 1
+# The router drops the tree's non-default rule eight nets a round on
+# overflow, and the top has 252 such nets, so they route without it
+set route_clock_ndr 0
+# Setup is repaired on the global route's parasitics. On a route without
+# rip-up rounds the tracker's worst path read 150 ps slower than on
+# placement's estimates, mostly one weak driver on a long wire. Hold is not
+# repaired here. After the rounds the clock nets' detours spread the
+# registers' latency from 444-689 ps to 248-1205 ps, which hold buffers
+# cannot mend, and with both corners in one session the gated clocks take
+# the slow corner's latency at the fast one too.
+set grt_repair 1
+set grt_hold_repair 0
