@@ -5,10 +5,11 @@
 # which took the top's registers to 850 ps. The SRAM and partition clock
 # pins are therefore taken off the net before the tree is built. Once the
 # registers' tree stands, each partition is fed from the root through a
-# repeated stub, and the registers and gates are delayed at the root by
-# what the partition's port registers still lack. Each SRAM then joins the
-# tree net whose arrival, through its own stub, comes nearest to the
-# registers' mean less a lead that covers its input hold.
+# repeated stub, the earlier partitions' pins are delayed to the latest,
+# and the registers and gates are delayed at the root by what the
+# partition's port registers still lack. Each SRAM then joins the tree net
+# whose arrival, through its own stub, comes nearest to the registers' mean
+# less a lead that covers its input hold.
 
 proc detach_clock_pins {masters pin_name} {
     set detached {}
@@ -181,27 +182,19 @@ proc attach_clock_pins {joins} {
 }
 
 # Delay cells between the clock root and every load but the given pins, so
-# that the registers and gates behind it come later by about the delay.
-# Each buffer adds about 12 ps.
-proc delay_root {root_net keep_pins delay} {
-    set loads {}
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isInputSignal] && [lsearch -exact $keep_pins $iterm] < 0} {
-            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    set cells [expr {int(round($delay / 12.0))}]
-    for {set index 0} {$index < $cells} {incr index} {
-        insert_buffer -buffer_cell $::macro_clock_buffer -load_pins $loads -buffer_name root_delay_$index \
-            -net_name root_delay_net_$index
+# that the registers and gates behind it come later: count more cells,
+# numbered from first
+proc delay_root {root_net keep_pins first count} {
+    for {set index $first} {$index < $first + $count} {incr index} {
         set loads {}
         foreach iterm [$root_net getITerms] {
             if {[$iterm isInputSignal] && [lsearch -exact $keep_pins $iterm] < 0} {
                 lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             }
         }
+        insert_buffer -buffer_cell $::macro_clock_buffer -load_pins $loads -buffer_name root_delay_$index \
+            -net_name root_delay_net_$index
     }
-    puts "Macro clocks: $cells delay cells at the root for $delay ps"
 }
 
 # Hold repair at the top puts thousands of buffers on the mesh inputs next
@@ -216,6 +209,46 @@ if {[info commands ::legalize_padded] eq ""} {
             set_placement_padding -global -left 0 -right 0
             ::legalize_padded {*}$args
         }
+    }
+}
+
+# The partitions' core_clk pins, each at the end of its stub from the root,
+# come at different times, the outer two later by their longer stubs. Delay
+# cells between each earlier pin and its stub bring it to the latest, so
+# that the four partitions' registers come together. Cells go in one at a
+# time, then as many as the rest needs, until the pin is within half a
+# cell of the latest.
+proc balance_port_pins {port_clock_pins} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set arrivals {}
+    foreach {pin net} $port_clock_pins {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set index 0
+    foreach {pin net} $port_clock_pins {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set location [list [expr {$pin_x / $micron}] [expr {$pin_y / $micron}]]
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        set cells 0
+        set step 12.0
+        while {$latest - $arrival > $step / 2 && $cells < 40} {
+            set count [expr {$cells == 0 ? 1 : max(1, int(($latest - $arrival) / $step))}]
+            for {set cell 0} {$cell < $count} {incr cell} {
+                insert_buffer -buffer_cell $::macro_clock_buffer -load_pins [get_pins $name] -location $location \
+                    -buffer_name port_clock_pad_${index}_$cells -net_name port_clock_pad_net_${index}_$cells
+                incr cells
+            }
+            estimate_parasitics -placement
+            set before $arrival
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            set step [expr {max(4.0, ($arrival - $before) / $count)}]
+        }
+        puts [format "Macro clocks: %s at %.1f ps after %d delay cells, latest pin %.1f ps" $name $arrival $cells $latest]
+        incr index
     }
 }
 
@@ -245,21 +278,40 @@ proc join_macro_clocks {sram_clock_pins port_clock_pins} {
         incr index
     }
     estimate_parasitics -placement
+    # One delay cell at the root first, so that the root net carries its
+    # final load, the stubs and that cell, while the partitions' pins and the
+    # registers are measured. With the cells counted at 12 ps each and put
+    # in at once, the registers came out 30 ps later than aimed, since each
+    # cell took about 20 ps and the lighter root then sped up the stubs.
+    set root_net [lindex $port_clock_pins 1]
+    set before [mean_register_latency core_clk]
+    delay_root $root_net $stub_ends 0 1
+    set delay_cells 1
+    estimate_parasitics -placement
+    set registers_mean [mean_register_latency core_clk]
+    set step [expr {max(4.0, $registers_mean - $before)}]
+    balance_port_pins $port_clock_pins
     set port_arrival 0.0
     foreach {pin net} $port_clock_pins {
         set port_arrival [expr {$port_arrival + [get_property [get_pins "[[$pin getInst] getName]/core_clk"] arrival_max_rise]}]
     }
     set port_arrival [expr {$port_arrival / ([llength $port_clock_pins] / 2)}]
-    set registers_mean [mean_register_latency core_clk]
     puts [format "Macro clocks: partition pins %.1f ps, port registers %.1f ps behind them, registers' mean %.1f ps" \
               $port_arrival $port_mean $registers_mean]
-    set lack [expr {$port_arrival + $port_mean - $registers_mean}]
-    if {$lack > 10.0} {
-        delay_root [lindex $port_clock_pins 1] $stub_ends $lack
+    # Then cells until the registers' mean is within half a cell of the
+    # partitions' registers
+    set target [expr {$port_arrival + $port_mean}]
+    while {$target - $registers_mean > $step / 2 && $delay_cells < 60} {
+        set count [expr {max(1, int(($target - $registers_mean) / $step))}]
+        delay_root $root_net $stub_ends $delay_cells $count
+        incr delay_cells $count
         estimate_parasitics -placement
+        set before $registers_mean
         set registers_mean [mean_register_latency core_clk]
-        puts [format "Macro clocks: registers' mean %.1f ps" $registers_mean]
+        set step [expr {max(4.0, ($registers_mean - $before) / $count)}]
     }
+    puts [format "Macro clocks: %d delay cells at the root, registers' mean %.1f ps against %.1f ps" \
+              $delay_cells $registers_mean $target]
 
     # SRAMs ahead of the registers by the lead
     set joins {}
