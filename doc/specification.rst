@@ -999,20 +999,26 @@ full insertion delay, which took the top's registers to 850 ps in run
 2026-12-24-top-cts. The SRAM and partition clock pins are therefore taken
 off the net while the tree is built for the registers and clock gates. Each
 partition's core_clk pin is then fed from the root through a stub with a
-repeater every 70 um, and the registers and gates are delayed at the root
-until their mean arrival equals the partition pins' arrival plus the mean
-latency of the partition's port registers, which its timing view folder
-gives for each corner. Each SRAM joins the register-tree net whose arrival,
+repeater every 70 um. The outer two stubs are longer, so delay cells in
+front of each earlier pin bring it to the latest. The registers and gates
+are then delayed at the root, by delay cells put in one measured step at a
+time, until their mean arrival is within half a cell of the partition
+pins' arrival plus the mean latency of the partition's port registers,
+which its timing view folder gives for each corner. Each SRAM joins the register-tree net whose arrival,
 through its own stub, comes nearest to the registers' mean less 40 ps, so
 that its inputs meet their 50 ps hold with few buffers and its read paths
 gain as much.
 
 The core_clk pin is on the north edge and the partitions' clock pins in
 their row along the south edge, about 250 um away, so the partition pins cannot be clocked
-before about 257 ps at the slow corner (2026-12-24-top-cts). With the
-partitions' port registers 340 ps behind their pins, the top's registers sit
-at about 615 ps, above the 600 ps insertion target; a core_clk pin nearer
-the partition row is the remedy for the next floorplan.
+before about 257 ps at the slow corner (2026-12-24-top-cts). On the 1.6:1
+outline the stubs bring the inner pins at about 233 and 257 ps and the
+outer ones at about 312 and 335 ps; balanced to the latest, all four come
+at 332 to 337 ps, and with the partitions' port registers 339 ps behind
+their pins the top's registers are aimed at 673 ps (placement estimates,
+run 2026-12-27-top-route-3). That is above the 600 ps insertion target; a
+core_clk pin nearer the partition row is the remedy for the next
+floorplan.
 
 Power
 ~~~~~

@@ -1,0 +1,100 @@
+2026-12-27 top-route-3
+======================
+
+Two things ran side by side. The global-route database of run
+2026-12-26-top-route-2 (flow of commit b9176a9) went through a detailed
+route with a bounded number of iterations, the ECO pass, the final stage
+and GDS, and then through the sign-off command, so that every stage and
+every check has run once on the whole top. Meanwhile the current flow
+(commits 0f4330b and 2cc8f5d: settings by stage, the partitions' clock
+pins balanced, legalization after repair holding every cell that repair
+left alone) ran from the partition's tree through the top's placement,
+tree and global route.
+
+Clock tree probes
+-----------------
+
+The top's tree stage up to the joining of the SRAMs, on the placement of
+run 2026-12-26-top-route-2 and the partition's global-route views of that
+run, timed on placement parasitics at the slow corner (a scratch script
+that sources the flow's macro_clocks.tcl; no repair). "Registers" are all
+core_clk register clock pins of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Partition pins (ps)
+     - Root delay cells
+     - Registers p10 / median / p90 / max (ps)
+     - Clock buffers
+   * - as committed before (stubs, 12 ps counted per root cell)
+     - 232.6, 257.3, 311.9, 335.2
+     - 4 (aimed at +49 ps, gave +80)
+     - 662.5 / 693.2 / 712.7 / 736.1
+     - 2,343
+   * - pins balanced, root cells as before
+     - 334.7 to 351.2
+     - 9 (aimed at +108 ps, gave +178)
+     - 760.8 / 791.5 / 811.0 / 834.4
+     - 2,343
+   * - pins balanced, root cells by measured steps, automatic clustering
+     - 331.9 to 336.8
+     - 4
+     - 658.8 / 685.2 / 700.6 / 740.3
+     - 3,886
+   * - pins balanced, root cells by measured steps, clusters of 12 in 20 um
+     - 331.6 to 336.5
+     - 3
+     - 642.9 / 673.5 / 693.1 / 716.4
+     - 2,343
+
+The root's delay cells were counted at 12 ps each, but each took about
+20 ps, and once they were in, the lighter root net brought the stubs about
+30 ps earlier than measured, so the registers came out 30 to 100 ps past
+their aim. The tree stage now puts one root cell in first, so that the
+root carries its final load while the pins and registers are measured,
+then balances the pins, then adds root cells in measured steps. The
+partition's registers sit 277 to 384 ps behind its pin (mean 339 ps), so
+with the pins at about 335 ps they span about 609 to 721 ps, and the top's
+registers 643 to 716 ps: a flat spread of about 110 ps against about 226
+ps before, and a latest register at about 720 ps against the 600 ps
+insertion target. The automatic clustering put in 1,500 more buffers and
+spread the registers wider, so the clusters stay at 12 in 20 um.
+
+Current flow through placement and tree
+---------------------------------------
+
+make from the partition's tree stage (cts.tcl changed) on commit 2cc8f5d,
+4 threads: the partition's tree, global route and global-route views, then
+the top's floorplan, grid, scan (their settings file was split, same
+values), placement and tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner alone
+     - 2026-12-26-top-route-2
+     - this run
+   * - core_clk setup placed (ideal clocks)
+     - -67.5 ps, 273 endpoints, -5.22 ns
+     - -55.8 ps, 240 endpoints, -3.90 ns
+   * - core_clk setup after the tree
+     - -68.0 ps, 89 endpoints, -0.40 ns
+     - -33.7 ps, 169 endpoints, -2.11 ns
+   * - core_clk hold after the tree, slow / fast
+     - -2.5 ps (6) / met
+     - met / met
+   * - partition core_clk pins after the tree
+     - 202 to 344 ps
+     - 327 to 346 ps
+   * - SRAM clock pins after the tree
+     - 604 to 665 ps
+     - 591 to 666 ps
+
+The placement differs from the earlier one only through the partition's new
+global-route views (its global-route stage changed with the legalization
+fix). The tree stage put in 5,201 hold buffers. The worst setup paths after
+the tree are the data buffer's read-bank registers into the line slots
+(-33.7 ps, 9 levels), the tracker's allocation group flags into its low
+word (-31.2 ps, 13 levels) and mesh_in_ready (-31.0 ps).
