@@ -98,3 +98,24 @@ fix). The tree stage put in 5,201 hold buffers. The worst setup paths after
 the tree are the data buffer's read-bank registers into the line slots
 (-33.7 ps, 9 levels), the tracker's allocation group flags into its low
 word (-31.2 ps, 13 levels) and mesh_in_ready (-31.0 ps).
+
+Detailed route of the earlier global route
+------------------------------------------
+
+A worktree at commit b9176a9, with a copy of the earlier build, ran the
+flow's detail_route.tcl by hand through a scratch wrapper that set
+droute_end_iteration to 17 (the same bound that commit 0f4330b then put in
+flow/ccm_top/settings_route.tcl), 8 threads. The iterations repeated those
+of the earlier, unfinished route exactly:
+
+::
+
+    violations after iterations 0..17:
+    83229 23752 21731 2650 1075 663 447 362 338 242 185 98 52 52 9 9 3 3
+    Total wire length = 3031793 um, vias 2112084
+    ccm_top 5_2_route (capped 17, by hand): 18012.40 s wall, 42087060 KB peak
+
+Five hours on 8 threads beside the other runs, 42 GB at peak. The three
+violations left are M2 shorts between data-buffer nets near the bank row
+(reports/route_drc.rpt). No antenna violation was found (the kit's LEFs
+carry no antenna rules).
