@@ -154,13 +154,15 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 ASAP7_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(1) level, $(2) more LEFs, $(3) more GDS
+# $(1) level, $(2) more LEFs, $(3) more GDS. The kit has no GDS of its
+# fakeram SRAMs, only their LEFs, and streams them as empty cells, as its
+# platform settings allow (GDS_ALLOW_EMPTY).
 define gds_stream
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	    --output $(BUILD)/$(1)/klayout.lyt --lef-files $(ASAP7_LEFS) $(2) --reference-dir $(BUILD)/$(1) \
 	    --map-files $(wildcard $(ASAP7)/*map)
 	/usr/bin/time -f "$(1) gds: %e s wall, %M KB peak" -a -o $(BUILD)/$(1)/times.log \
-	klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(ASAP7_GDS) $(3)" \
+	env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(ASAP7_GDS) $(3)" \
 	    -rd seal_file="" -rd out_file=$(BUILD)/$(1)/6_final.gds -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/6_gds.log 2>&1
 	@tail -1 $(BUILD)/$(1)/times.log
@@ -300,7 +302,7 @@ $(T)/6_final.odb: $(T)/final.hash $(T)/5_3_eco.odb
 
 $(T)/6_final.gds: $(T)/6_final.odb $(P)/6_final.gds
 	$(call gds_stream,ccm_top,$(ASAP7)/lef/fakeram7_64x256.lef $(ASAP7)/lef/fakeram_256x64.lef $(CURDIR)/$(P)/ccm_port.lef,\
-	    $(ASAP7)/gds/fakeram7_64x256.gds $(ASAP7)/gds/fakeram_256x64.gds $(CURDIR)/$(P)/6_final.gds)
+	    $(CURDIR)/$(P)/6_final.gds)
 
 top-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_1_floorplan.odb
