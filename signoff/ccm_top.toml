@@ -88,6 +88,14 @@ from = ["u_ring_node.reg_wdata", "u_ring_node.reg_write", "u_ring_node.reg_addr"
 to = ["u_regs.scratch", "u_regs.reg_rdata", "u_regs.served"]
 reason = "register address and write data, held in ring_clk until the synchronized request takes them into core_clk"
 
+# The header's port field (bits 63:62) tells the port that received a
+# message on mesh out; a mesh-in message's port is mesh_in_port, and the
+# field is dropped (specification, Message header)
+[[allow]]
+what = "unread_input"
+names = ["mesh_in_hdr[62]", "mesh_in_hdr[63]"]
+reason = "port field of the header, meaningful on mesh out only; mesh in steers by mesh_in_port"
+
 # Code that no legal input reaches
 [[coverage.exclude]]
 module = "ccm_ring_node"
