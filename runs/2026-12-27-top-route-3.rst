@@ -119,3 +119,36 @@ Five hours on 8 threads beside the other runs, 42 GB at peak. The three
 violations left are M2 shorts between data-buffer nets near the bank row
 (reports/route_drc.rpt). No antenna violation was found (the kit's LEFs
 carry no antenna rules).
+
+ECO pass, final stage and GDS
+-----------------------------
+
+``make top-final`` in the same worktree, with ``-o`` on the partition's
+ECO database, final database, abstract and GDS: those are the partition's
+results that were signed off on commit 0a12caa, and the only change to
+their inputs since then is the ECO script's reading of a settings file
+that the partition does not have (b9176a9). The top's ECO stage passes the
+routed block on unrepaired (flow/ccm_top/settings_eco.tcl). The final stage
+took 1,572 s (peak 11.8 GB) and placed 2,972,417 filler cells. Timed a
+corner at a time on its extracted parasitics (corner_timing.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk setup
+     - core_clk hold
+   * - slow
+     - -346.2 ps, 4,549 endpoints, -273.7 ns
+     - -168.7 ps, 2,192 endpoints, -110.1 ns
+   * - fast
+     - -61.9 ps, 6 endpoints, -0.17 ns
+     - -209.3 ps, 3,482 endpoints, -209.3 ns
+
+core_clk latency at slow spans 290.7 ps (u_port0's clock pin) to 1,005.8
+ps (the data buffer's drain request registers). The worst setup path is a
+staged write-data register into a bank SRAM's data input (-346.2 ps, 6
+levels); the worst at fast is mesh_in_class into the mesh interface's push
+flags. These are the figures of a route whose clock wires the global-route
+stage's legalization had moved (run 2026-12-26-top-route-2); the current
+flow holds those cells.
