@@ -85,8 +85,36 @@ reason = "register read data, held until the synchronized acknowledge takes it i
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.reg_wdata", "u_ring_node.reg_write", "u_ring_node.reg_addr"]
-to = ["u_regs.scratch", "u_regs.reg_rdata", "u_regs.served"]
+to = ["u_regs.scratch", "u_regs.reg_rdata"]
 reason = "register address and write data, held in ring_clk until the synchronized request takes them into core_clk"
+
+# Each reset pin of a partition goes straight to the partition, which
+# releases it through a reset synchronizer in each of its domains; those
+# crossings are inside the macro, where this check does not look, and the
+# partition's own sign-off checks them
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_port*.core_rst_n"]
+reason = "core reset into the partitions, synchronized inside each partition (its own crossings check)"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_port*.ring_rst_n"]
+reason = "ring reset into the partitions, synchronized inside each partition (its own crossings check)"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_rx_rst_n"]
+to = ["u_port*.rx_rst_n"]
+reason = "receive PHY reset of each port, synchronized inside its partition (its own crossings check)"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_tx_rst_n"]
+to = ["u_port*.tx_rst_n"]
+reason = "transmit PHY reset of each port, synchronized inside its partition (its own crossings check)"
 
 # The header's port field (bits 63:62) tells the port that received a
 # message on mesh out; a mesh-in message's port is mesh_in_port, and the
