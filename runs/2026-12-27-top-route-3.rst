@@ -152,3 +152,44 @@ levels); the worst at fast is mesh_in_class into the mesh interface's push
 flags. These are the figures of a route whose clock wires the global-route
 stage's legalization had moved (run 2026-12-26-top-route-2); the current
 flow holds those cells.
+
+Current flow's global route
+---------------------------
+
+``make top-grt`` on commit 2cc8f5d, 4 threads, beside the detailed route
+and its sign-off run: 13,416 s, peak 7.3 GB. Global route 45 minutes with
+no overflow; repair_design put in 3,350 buffers and resized 356 cells;
+repair_timing took setup from -257.4 to -42.7 ps (73 buffers, 2,660
+resized). Legalization now moved only the new and resized cells: 4,619 um
+in all, at most 35.4 um (12,449 um over all cells before). Timed a corner
+at a time afterwards (corner_timing.tcl on 5_1_grt.odb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2026-12-26-top-route-2
+     - this run
+   * - setup at slow
+     - -312.3 ps, 3,260 endpoints, -162.7 ns
+     - -218.1 ps, 1,426 endpoints, -45.4 ns
+   * - hold at slow
+     - -135.6 ps (1,491)
+     - -65.1 ps (193)
+   * - setup / hold at fast
+     - -4.8 ps (2) / -172.0 ps (2,985)
+     - -16.7 ps (54) / -111.5 ps (932)
+   * - core_clk latency at slow (top sinks)
+     - 214 to 967 ps
+     - 537 to 914 ps (SRAM clock pins from 537 ps)
+
+Holding the cells halved the damage but did not end it: after the tree
+the top's registers came at most at 734 ps on placement estimates, and on
+the global route the latest is 914 ps (the data buffer's staging
+registers), so the global route itself still lengthens clock nets. The
+worst paths are the mesh interface's incoming header register into the
+message stages (-218.1 ps, 12 levels) and the data buffer's staged write
+data into the SRAMs (-198.5 ps). The next change is to route the clock
+nets ahead of the signal nets, or with their own layers, so that the
+congestion rounds do not detour them; the detailed route of this database
+is the next run.

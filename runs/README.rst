@@ -17,6 +17,24 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-27-top-route-3
+     - ccm_top
+     - the global route of 2026-12-26-top-route-2 detail-routed (bounded at 18 iterations), ECO pass without repair, final stage, GDS, then the sign-off run
+     - -346.2 slow, -61.9 fast (routed, extracted, each corner alone)
+     - -273,738 slow
+     - -168.7 ps slow, -209.3 ps fast (clock latency 291 to 1,006 ps)
+     - 0
+     - 3 (M2 shorts)
+     - not compared (the final stage's figure counts fill)
+   * - 2026-12-27-top-route-3, current flow
+     - ccm_top
+     - placement and tree on commit 2cc8f5d (partition pins balanced, root delay by measured steps), then the global-route stage
+     - -55.8 placed; -33.7 after the tree
+     - -3,898 placed; -2,113 after the tree
+     - met at both corners after the tree
+     - 0 (global route)
+     - not routed
+     - not compared
    * - 2026-12-26-top-route-2
      - ccm_top
      - 1.6:1 outline: the flow's global route with repair (make, 10,494 s), then the first detailed route (not ended after 4 hours)

@@ -8,16 +8,19 @@ socket's mesh completes them, buffers incoming data lines until the mesh
 takes them, and keeps the credits on every link and toward the mesh. The link
 partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 
-![ccm_top after placement on the 1.6:1 outline (2026-12-26-top-outline-16), SRAMs in grey](runs/ccm_top_placed_outline16.png)
+![ccm_top after placement on the 1.6:1 outline through the current flow (2026-12-27-top-route-3), SRAMs and partitions in grey](runs/ccm_top_placed_route3.png)
 
 The design is **not signed off**. The partition `ccm_port` is routed to
 GDS and signed off: its sign-off run ends in SIGNOFF PASS (26 groups) on the
-current flow scripts (2026-12-26-top-route-2). The top is placed on the
-frozen RTL on a 1.6:1 outline and globally routed with no overflow, and its
-first detailed route is running, but it has no GDS or sign-off run yet. On
-its global route after repair it reads -312 ps of setup and -172 ps of hold
-at a corner alone, because the registers' core_clk latency spreads from 214
-to 967 ps (2026-12-26-top-route-2). The RTL is frozen at commit ab91b53: a
+flow scripts of commit 0a12caa (2026-12-26-top-route-2). The top has been
+taken once to GDS on the 1.6:1 outline, from the global route of the flow
+at commit b9176a9: the detailed route, bounded at 18 iterations, left 3
+shorts, and the final stage reads -346 ps of setup and -209 ps of hold at
+a corner alone, because the registers' core_clk latency spreads from 291 to
+1,006 ps (2026-12-27-top-route-3). The current flow, which holds the
+clock wires through the global-route stage's legalization and balances the
+partitions' clock pins, has the top placed and its tree built (-33.7 ps
+setup, hold met), and its global route was running at this record. The RTL is frozen at commit ab91b53: a
 later change needs a reason from a report, a review or a failing test. What
 is open is listed under *Status* and in signoff/pending.
 
@@ -37,7 +40,7 @@ Figures name the run that made them (runs/README.rst).
 | Utilization, ccm_port | 56% | 55.6% routed | 2026-12-25-port-route-7 (sign-off) |
 | Utilization, ccm_top | 52% | about 24% of the top's own core: the 1.6:1 outline gives the bus band the height its buses need (specification, Outline) | 2026-12-26-top-outline-16 floorplan |
 | core_clk insertion and skew, ccm_port alone | 600 ps, 100 ps | 375 ps, 134 ps after the tree, slow | 2026-12-24-port-route-2 |
-| core_clk insertion, ccm_top after the tree | 600 ps | not met: 202.2 to 743.7 ps at slow on placement estimates; 214.0 to 967.2 ps at slow on the global route after repair | 2026-12-26-top-outline-16, 2026-12-26-top-route-2 |
+| core_clk insertion, ccm_top after the tree | 600 ps | not met: partition pins 327 to 346 ps and top registers to 733.6 ps at slow on placement estimates, with the pins balanced (2026-12-27-top-route-3); 290.7 to 1,005.8 ps routed and extracted on the earlier route (2026-12-27-top-route-3, final stage) | 2026-12-27-top-route-3 |
 | rx_fclk insertion and skew, ccm_port | 350 ps, 80 ps | 209 ps, 44 ps after the tree, slow | 2026-12-24-port-route-2 |
 | Receive capture spread, lane and port | 40 ps, 80 ps | 24.6 ps, 39.1 ps routed, slow (16.3, 24.4 fast) | 2026-12-24-port-route-5, `make lane-skew-slow lane-skew-fast` |
 | Mutants, all draw / control draw (ccm_top) | 85% / 70% | 90% (27 of 30) / 95% (19 of 20); survivors argued under Status | CI on commit 94b5537 (`signoff run --only lock,design,bench,mutants,coverage`) |
@@ -49,8 +52,10 @@ Figures name the run that made them (runs/README.rst).
 | Mutants, ccm_port's draw | 85% | 86.7% (26 of 30); control draw 90% (18 of 20) | 2026-12-25-port-route-7 (sign-off) |
 | IR drop, ccm_port | 0.8% | 0.27% | 2026-12-26-top-route-2 (sign-off) |
 | core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +6.0 ps setup, +10.3 ps hold | 2026-12-26-top-route-2 (sign-off, commit 0a12caa) |
-| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -68.0 ps setup at slow (89 endpoints, -0.40 ns), -2.5 ps hold at slow (6), both met at fast; placement parasitics, each corner alone | 2026-12-26-top-outline-16 |
+| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -33.7 ps setup at slow (169 endpoints, -2.11 ns), hold met at both corners, setup met at fast; placement parasitics, each corner alone (-68.0 ps before the pins were balanced, 2026-12-26-top-outline-16) | 2026-12-27-top-route-3 |
 | core_clk setup and hold, ccm_top on its global route, SS / FF | met | after the stage's repair and reroute: -312.3 ps setup (3,260 endpoints) and -135.6 ps hold at slow, -4.8 ps setup and -172.0 ps hold (2,985) at fast; no overflow | 2026-12-26-top-route-2 |
+| core_clk setup and hold, ccm_top routed and extracted, SS / FF | met | not met on the route of 2026-12-26-top-route-2's global route: -346.2 ps setup (4,549 endpoints) and -168.7 ps hold at slow, -61.9 ps setup and -209.3 ps hold (3,482) at fast, each corner alone | 2026-12-27-top-route-3 |
+| Detailed route, ccm_top | no violation | 3 M2 shorts after 18 iterations (5.0 hours at 8 threads) | 2026-12-27-top-route-3 |
 | core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 28.1 ps; clock slew 55.0 ps | 2026-12-26-top-route-2 (sign-off) |
 | Power, ccm_port, workload at SS | | 14.58 mW | 2026-12-26-top-route-2 (sign-off) |
 | Flat timing, core_clk through the hierarchy, top IR drop | see the specification | not measured (top not routed) | |
@@ -132,39 +137,43 @@ Figures name the run that made them (runs/README.rst).
   inverting arc from tx_clk (the view writer gave it a negative delay),
   which made the top's transmit window read as in the partition.
 - Top: placed through make on the frozen RTL on the partition's global-route
-  views. On the 1.8:1 outline (placement 12) it placed at -27.6 ps, but 20
-  rounds of global route left 1,728 units of overflow and cleared the rest
-  by detours, which read -641 ps of setup and -453 ps of hold at each
-  corner alone (2026-12-26-top-grt-timing). The outline is now 1.6:1, with
-  40.5 um more band: it places at -67.5 ps over 273 endpoints, over the
-  -44 ps asked of placed timing, and has -68.0 ps after its tree
-  (2026-12-26-top-outline-16). The flow's global-route stage routes it
-  with no overflow in 40 minutes. Its setup repair took the worst path
-  from -290 to -74 ps, but the legalization after it took every cell (0.1 um
-  on average, up to 26.7 um) and the reroute then moved the clock nets too, which left
-  -312 ps of setup and -172 ps of hold at a corner alone, with the
-  registers' latency from 214 to 967 ps (2026-12-26-top-route-2). The
-  top's ECO stage passes its routed block on unrepaired until the tree is
-  mended, and the global-route stage's legalization now moves only new and
-  resized cells (not yet run). The top's first detailed route left 83,229
-  violations after its first iteration and 23,752 after its second, an
-  hour each on 8 threads at 41 GB, and 9 after its fourteenth, four hours
-  in; it had not ended when its record was written. The outline of 1.6:1 is further from the requirements'
-  rectangle of about 2:1 than 1.8:1 was; the specification's Outline gives
-  the reason.
-- Insertion of core_clk at the top is over 600 ps (744 ps at slow after the
-  tree, 967 ps on the global route) and its skew over 100 ps. On the 1.6:1
-  outline's tree the four partitions' clock pins are 234 to 344 ps, the
-  outer two later, so the partitions' registers sit at about 573 to 683 ps
-  and the top's at a median of about 700 ps, with 79 delay buffers in the
-  top's trees (2026-12-26-top-route-2). Balancing the four pins against
-  each other has not been tried. The partition's own tree spans 277 to 384
-  ps behind its pin, from the clock pin at its north edge to the transmit
-  lanes at its south edge, and -balance_levels or larger clusters did not
-  change it (2026-12-25-port-tree-study). A trunk of the partition's own
-  took its latest register to 349 ps and its skew to 95.6 ps in a scratch
-  run, for 2.7 ps of setup; it was not kept, since the top would still be
-  over 600 ps (2026-12-26-port-tree-trunk).
+  views, on a 1.6:1 outline, with 40.5 um more band than the 1.8:1 outline,
+  on which 20 rounds of global route had left 1,728 units of overflow and
+  cleared the rest by detours (2026-12-26-top-grt-timing). The flow's
+  global-route stage routes the 1.6:1 outline with no overflow in 40 to 45
+  minutes. On the global route of commit b9176a9 (2026-12-26-top-route-2)
+  the legalization after repair took every cell and the reroute moved the
+  clock nets with them, which spread the registers' latency to 214-967 ps.
+  That route went on to a detailed route bounded at 18 iterations (3 M2
+  shorts left, 5.0 hours, 42 GB), the ECO pass without repair, the final
+  stage and GDS (2026-12-27-top-route-3), and then to the top's first
+  sign-off run, whose results are in that record. The top's stage settings
+  are now split by stage (flow/ccm_top/settings_*.tcl), so a late stage's
+  setting restarts the top where it acts. The current flow's legalization
+  holds every cell that repair left alone, and its tree balances the
+  partitions' pins: on it the top places at -55.8 ps over 240 endpoints,
+  still over the -44 ps asked of placed timing, and has -33.7 ps of setup
+  and no hold miss after its tree (2026-12-27-top-route-3). Its global-route
+  stage was still repairing at the record; its detailed route is the next
+  run. The outline of 1.6:1 is further from the requirements' rectangle of
+  about 2:1 than 1.8:1 was; the specification's Outline gives the reason.
+- Insertion of core_clk at the top is over 600 ps and its skew over
+  100 ps. The partitions' clock pins are fed by stubs from the root at the
+  north edge, and the outer two came 80 to 100 ps after the inner two; the
+  tree stage now delays the earlier pins to the latest (all four at 327 to
+  346 ps) and delays the top's registers in measured steps to the
+  partitions' registers (339 ps behind their pins), where the count of
+  12 ps a cell had overshot by 30 ps. On placement estimates the
+  partitions' registers then span about 609 to 721 ps and the top's 643 to
+  716 ps, against about 510 to 736 ps before (2026-12-27-top-route-3). The
+  partition's own tree spans 277 to 384 ps behind its pin, from the clock
+  pin at its north edge to the transmit lanes at its south edge, and
+  -balance_levels or larger clusters did not change it
+  (2026-12-25-port-tree-study); a trunk of the partition's own took its
+  latest register to 349 ps and its skew to 95.6 ps in a scratch run, for
+  2.7 ps of setup, and was not kept, since the top would still be over
+  600 ps (2026-12-26-port-tree-trunk). A core_clk pin nearer the partition
+  row is the remedy that the specification's Clocking names.
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
   a286bed, 94b5537, ec3c0b8, ae6e4d6, 0a12caa and 75dff47 (`make ci`, 8 of
   8) in 39, 31, 31, 20, 27 and 25 minutes on a machine shared with the
