@@ -193,3 +193,44 @@ data into the SRAMs (-198.5 ps). The next change is to route the clock
 nets ahead of the signal nets, or with their own layers, so that the
 congestion rounds do not detour them; the detailed route of this database
 is the next run.
+
+Own checks on the routed top
+----------------------------
+
+``make own-checks`` in the same worktree on the routed top and the
+partition's signed-off views (func mode at slow shown; the rest of the
+runs are in the closing lines below where they ended):
+
+::
+
+    FIGURE lane_capture_spread_slow_ps 25.3     PASS
+    FIGURE port_capture_spread_slow_ps 38.1     PASS
+    FIGURE utilization_ccm_top 25.34            PASS
+    FIGURE slvt_share_ccm_top 14.22             PASS
+    FIGURE channel_max_um 6.09                  PASS
+    FIGURE flat_setup_func_slow_ns -0.346       FAIL (core_clk)
+    FIGURE flat_setup_tns_func_slow_ns -380.039
+    FIGURE flat_hold_func_slow_ns -0.182        FAIL (core_clk)
+    FIGURE flat_core_clk_insertion_slow_ns 1.006  FAIL, limit 0.600 ns
+    FIGURE flat_core_clk_skew_slow_ns 0.455       FAIL, limit 0.100 ns
+    FIGURE flat_rx_fclk_insertion_slow_ns 0.218   PASS
+    FIGURE flat_rx_fclk_skew_slow_ns 0.018        PASS
+    FIGURE flat_tx_clk_skew_slow_ns 0.015         PASS
+    FIGURE flat_tx_fclk_insertion_slow_ns 0.258   PASS
+
+Flat timing through the hierarchy agrees with the top's own corner timing
+(-346 ps), and the flat core_clk insertion and skew are those of the
+route's clock detours (1,006 ps latest, 455 ps spread). The forwarded
+clocks and the receive capture meet their limits through the hierarchy.
+
+Partition on the current flow
+-----------------------------
+
+Its tree, global route, detailed route, ECO pass, final stage and views
+ran again through make (the stage scripts changed in 907dbe6 and 0f4330b;
+8 threads from the detailed route on), after the top's detailed route had
+ended, and ``signoff run signoff/ccm_port.toml -j 4 --record`` then ended
+in SIGNOFF PASS (26 groups, 3,029 s): setup +7.4 ps, hold +12.5 ps,
+14.54 mW, IR drop 0.25%, port skew 27.5 ps, 11,221 um2 of cells;
+runs/signoff.csv is renewed from it. The six mutant survivors are the
+same as in the previous sign-off.

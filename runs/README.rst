@@ -35,6 +35,15 @@ is standard-cell area without fill.
      - 0 (global route)
      - not routed
      - not compared
+   * - 2026-12-27-top-route-3, partition
+     - ccm_port
+     - tree to views again on the current scripts, then sign-off (SIGNOFF PASS with --record)
+     - +7.4
+     - 0
+     - +12.5 ps
+     - 0
+     - 0 judged
+     - 11,221
    * - 2026-12-26-top-route-2
      - ccm_top
      - 1.6:1 outline: the flow's global route with repair (make, 10,494 s), then the first detailed route (not ended after 4 hours)

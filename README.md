@@ -12,7 +12,7 @@ partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 
 The design is **not signed off**. The partition `ccm_port` is routed to
 GDS and signed off: its sign-off run ends in SIGNOFF PASS (26 groups) on the
-flow scripts of commit 0a12caa (2026-12-26-top-route-2). The top has been
+current flow scripts (2026-12-27-top-route-3). The top has been
 taken once to GDS on the 1.6:1 outline, from the global route of the flow
 at commit b9176a9: the detailed route, bounded at 18 iterations, left 3
 shorts, and the final stage reads -346 ps of setup and -209 ps of hold at
@@ -50,14 +50,14 @@ Figures name the run that made them (runs/README.rst).
 | Protocol model check | no error, each under 5 minutes | pass | `make model` |
 | SLVT share | at most 32% | 17.6% ccm_port, 10.3% ccm_top, placed | 2026-12-23-ci-flow and 2026-12-24-top-placement run A, `scripts/floorplan_report.tcl` |
 | Mutants, ccm_port's draw | 85% | 86.7% (26 of 30); control draw 90% (18 of 20) | 2026-12-25-port-route-7 (sign-off) |
-| IR drop, ccm_port | 0.8% | 0.27% | 2026-12-26-top-route-2 (sign-off) |
-| core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +6.0 ps setup, +10.3 ps hold | 2026-12-26-top-route-2 (sign-off, commit 0a12caa) |
+| IR drop, ccm_port | 0.8% | 0.25% | 2026-12-27-top-route-3 (partition's sign-off) |
+| core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +7.4 ps setup, +12.5 ps hold | 2026-12-27-top-route-3 (partition's sign-off on the flow scripts of commit 0f4330b and later) |
 | core_clk setup and hold, ccm_top after the tree, SS / FF | met | -33.7 ps setup at slow (169 endpoints, -2.11 ns), hold met at both corners, setup met at fast; placement parasitics, each corner alone (-68.0 ps before the pins were balanced, 2026-12-26-top-outline-16) | 2026-12-27-top-route-3 |
-| core_clk setup and hold, ccm_top on its global route, SS / FF | met | after the stage's repair and reroute: -312.3 ps setup (3,260 endpoints) and -135.6 ps hold at slow, -4.8 ps setup and -172.0 ps hold (2,985) at fast; no overflow | 2026-12-26-top-route-2 |
+| core_clk setup and hold, ccm_top on its global route, SS / FF | met | after the stage's repair and reroute, with legalization holding the cells that repair left alone: -218.1 ps setup (1,426 endpoints) and -65.1 ps hold at slow, -16.7 ps setup and -111.5 ps hold (932) at fast, each corner alone; no overflow (-312.3 ps and -172.0 ps before, 2026-12-26-top-route-2) | 2026-12-27-top-route-3 |
 | core_clk setup and hold, ccm_top routed and extracted, SS / FF | met | not met on the route of 2026-12-26-top-route-2's global route: -346.2 ps setup (4,549 endpoints) and -168.7 ps hold at slow, -61.9 ps setup and -209.3 ps hold (3,482) at fast, each corner alone | 2026-12-27-top-route-3 |
 | Detailed route, ccm_top | no violation | 3 M2 shorts after 18 iterations (5.0 hours at 8 threads) | 2026-12-27-top-route-3 |
-| core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 28.1 ps; clock slew 55.0 ps | 2026-12-26-top-route-2 (sign-off) |
-| Power, ccm_port, workload at SS | | 14.58 mW | 2026-12-26-top-route-2 (sign-off) |
+| core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 27.5 ps (2026-12-27-top-route-3, partition's sign-off); clock slew 55.0 ps (2026-12-26-top-route-2) | see the runs |
+| Power, ccm_port, workload at SS | | 14.54 mW | 2026-12-27-top-route-3 (partition's sign-off) |
 | Flat timing, core_clk through the hierarchy, top IR drop | see the specification | not measured (top not routed) | |
 
 ## Status
@@ -175,9 +175,11 @@ Figures name the run that made them (runs/README.rst).
   600 ps (2026-12-26-port-tree-trunk). A core_clk pin nearer the partition
   row is the remedy that the specification's Clocking names.
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
-  a286bed, 94b5537, ec3c0b8, ae6e4d6, 0a12caa and 75dff47 (`make ci`, 8 of
-  8) in 39, 31, 31, 20, 27 and 25 minutes on a machine shared with the
-  flow.
+  a286bed, 94b5537, ec3c0b8, ae6e4d6, 0a12caa, 75dff47 and 4390d57 (`make
+  ci`, 8 of 8) in 39, 31, 31, 20, 27, 25 and 30 minutes on a machine shared
+  with the flow. The later commit d46fcf2 changes the top's listed
+  crossings, which CI's checks parse but do not judge (the crossings item
+  is not in CI's runs); the rest are the README and run records.
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
