@@ -234,3 +234,49 @@ in SIGNOFF PASS (26 groups, 3,029 s): setup +7.4 ps, hold +12.5 ps,
 14.54 mW, IR drop 0.25%, port skew 27.5 ps, 11,221 um2 of cells;
 runs/signoff.csv is renewed from it. The six mutant survivors are the
 same as in the previous sign-off.
+
+The rest of the own checks: func at fast -0.042 ns setup and -0.209 ns
+hold, core_clk insertion 0.707 ns and skew 0.367 ns (both FAIL); shift
+mode meets setup and misses hold by 0.139 ns at slow and 0.209 ns at fast
+on core_clk, and by 3 ps (slow) and 11 ps (fast) on rx_fclk.
+
+Sign-off run on the routed top
+------------------------------
+
+``signoff run signoff/ccm_top.toml -j 8`` in the same worktree (the first
+run of the command on the whole routed top), started at 05:04 beside the
+partition's runs. Its GDS was streamed again at 05:13 after the stream had
+failed on the kit's missing fakeram GDS (fixed in commit 887ac1e and taken
+into the worktree uncommitted); the groups that read the GDS began after
+that. Results as far as the run had come when this record was written
+(1 h 35 min in, the DRC at 317 of its 437 windows):
+
+::
+
+    OPEN  size         1 of 2   90,214 cells against 54,000 (listed in signoff/pending)
+    PASS  bench        23 of 23
+    PASS  design       14 of 14
+    FAIL  structure    5 of 6   mesh_in_hdr[62], [63] unread, not listed
+    PASS  coverage     5 of 5
+    PASS  equiv        6 of 6   (scan_en = 0)
+    N/A   antenna      the kit has no antenna rules
+    FAIL  crossings    5 of 7   16 reset crossings into the partitions unlisted;
+                                u_regs.served named by the register-write entry
+    PASS  gatesim      22 of 22
+    FAIL  rtl          4 of 6   5,028 of 19,026 registers and 1,920 of 6,114
+                                macro inputs differ from the RTL
+    PASS  mutants      2 of 2   survivors 7, 23, 28 (all draw), 104 (control)
+    FAIL  lvs          6 of 7   3 shorts, the detailed route's three
+
+The structure and crossings misses were the configuration's: commit
+a2c8ef7 allows the header's port field as an unread input, and d46fcf2
+lists the partitions' reset pins (scheme other, since each partition
+synchronizes them inside) and drops u_regs.served from the register-write
+entry. Neither has been run again yet. The rtl miss is listed in
+signoff/pending: most of its points are registers without a matched
+partner (5,008), and the netlist-to-netlist equivalence and the gate-level
+bench pass on the same netlist, but the 20 registers that differ have not
+been looked at. The mutant survivors are the four that the README argues
+under Status. The DRC, timing, parasitics, power, IR and level groups had
+not reported when the record was written, and the session's end stops the
+run.
