@@ -58,7 +58,8 @@ Figures name the run that made them (runs/README.rst).
 | Detailed route, ccm_top | no violation | 3 M2 shorts after 18 iterations (5.0 hours at 8 threads) | 2026-12-27-top-route-3 |
 | core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 27.5 ps (2026-12-27-top-route-3, partition's sign-off); clock slew 55.0 ps (2026-12-26-top-route-2) | see the runs |
 | Power, ccm_port, workload at SS | | 14.54 mW | 2026-12-27-top-route-3 (partition's sign-off) |
-| Flat timing, core_clk through the hierarchy, top IR drop | see the specification | not measured (top not routed) | |
+| Flat timing, core_clk through the hierarchy, SS / FF | met; insertion 600 ps, skew 100 ps | not met on the route of the earlier global route: -346 ps setup and -182 ps hold at slow, -42 ps setup and -209 ps hold at fast (func); insertion 1,006 ps and skew 455 ps at slow (`make own-checks`) | 2026-12-27-top-route-3 |
+| IR drop, ccm_top | 2.2% | not measured: the sign-off run had not reached its IR group at the session's end | |
 
 ## Status
 
@@ -183,10 +184,16 @@ Figures name the run that made them (runs/README.rst).
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
-- Not yet done: the top's detailed route, GDS and sign-off run, flat timing on extracted netlists,
-  the top's IR drop at the chip's feed points (the sources in
-  signoff/ccm_top.toml are taken from the 1.6:1 outline's power grid with
-  scripts/power_sources.tcl).
+- Not yet done: the detailed route of the current flow's global route
+  (about five hours at 8 threads and 42 GB, so nothing else large runs
+  beside it), the top's ECO repair, a complete sign-off run of the top
+  (the first, on the earlier route, had passed bench, design, coverage,
+  equiv, gatesim and mutants and reported the structure, crossings, rtl and
+  LVS misses of 2026-12-27-top-route-3 when the session ended, with its
+  DRC, timing, power and IR groups unreported), the top's rtl miss
+  (signoff/pending), and clock nets that the global route does not detour.
+  Flat timing through the hierarchy ran on that route: -346 ps setup and
+  -209 ps hold, core_clk insertion 1,006 ps and skew 455 ps at slow.
 
 ## Using the repository
 
