@@ -249,7 +249,7 @@ partition's runs. Its GDS was streamed again at 05:13 after the stream had
 failed on the kit's missing fakeram GDS (fixed in commit 887ac1e and taken
 into the worktree uncommitted); the groups that read the GDS began after
 that. Results as far as the run had come when this record was written
-(1 h 35 min in, the DRC at 317 of its 437 windows):
+(1 h 36 min in, the DRC at 321 of its 437 windows):
 
 ::
 
@@ -267,6 +267,7 @@ that. Results as far as the run had come when this record was written
                                 macro inputs differ from the RTL
     PASS  mutants      2 of 2   survivors 7, 23, 28 (all draw), 104 (control)
     FAIL  lvs          6 of 7   3 shorts, the detailed route's three
+    PASS  power        12 of 12 (each partition counted at its own 14.58 mW)
 
 The structure and crossings misses were the configuration's: commit
 a2c8ef7 allows the header's port field as an unread input, and d46fcf2
@@ -277,6 +278,6 @@ signoff/pending: most of its points are registers without a matched
 partner (5,008), and the netlist-to-netlist equivalence and the gate-level
 bench pass on the same netlist, but the 20 registers that differ have not
 been looked at. The mutant survivors are the four that the README argues
-under Status. The DRC, timing, parasitics, power, IR and level groups had
-not reported when the record was written, and the session's end stops the
+under Status. The DRC, timing, parasitics, IR and level groups had not
+reported when the record was written, and the session's end stops the
 run.

@@ -188,9 +188,9 @@ Figures name the run that made them (runs/README.rst).
   (about five hours at 8 threads and 42 GB, so nothing else large runs
   beside it), the top's ECO repair, a complete sign-off run of the top
   (the first, on the earlier route, had passed bench, design, coverage,
-  equiv, gatesim and mutants and reported the structure, crossings, rtl and
+  equiv, gatesim, mutants and power and reported the structure, crossings, rtl and
   LVS misses of 2026-12-27-top-route-3 when the session ended, with its
-  DRC, timing, power and IR groups unreported), the top's rtl miss
+  DRC, timing and IR groups unreported), the top's rtl miss
   (signoff/pending), and clock nets that the global route does not detour.
   Flat timing through the hierarchy ran on that route: -346 ps setup and
   -209 ps hold, core_clk insertion 1,006 ps and skew 455 ps at slow.
