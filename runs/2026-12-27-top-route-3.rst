@@ -274,7 +274,7 @@ a2c8ef7 allows the header's port field as an unread input, and d46fcf2
 lists the partitions' reset pins (scheme other, since each partition
 synchronizes them inside) and drops u_regs.served from the register-write
 entry. ``signoff run signoff/ccm_top.toml --only structure,crossings -j 2``
-from a checkout of commit a3f7469 on the same build then passed both
+from a checkout of commit a4cb2c8 on the same build then passed both
 (structure 7 of 7, crossings 11 of 11; the four reset entries print as
 listed with a reason and not verified). The rtl miss is listed in
 signoff/pending: most of its points are registers without a matched
