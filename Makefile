@@ -19,6 +19,11 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 NUM_CORES ?= 8
+# Threads of each level's OpenROAD stages, pinned, since a stage repeats
+# exactly only at the same thread count. The partition runs beside the
+# top's synthesis and placement, so the two together stay within 12 cores.
+CORES_ccm_port ?= 4
+CORES_ccm_top ?= $(NUM_CORES)
 BUILD := build
 
 # Synthesis maps no flop to DFFHQx4, which has no scan twin. The platform
@@ -42,9 +47,9 @@ endef
 # more environment
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	$(4) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	$(4) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$(CORES_$(1)) FLOW_HOME=$(FLOW_HOME) \
 	/usr/bin/time -f "$(1) $(3): %e s wall, %M KB peak" -a -o $(BUILD)/$(1)/times.log \
-	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/$(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log > /dev/null
+	$(OPENROAD) -no_init -threads $(CORES_$(1)) -exit flow/scripts/$(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log > /dev/null
 	@tail -1 $(BUILD)/$(1)/times.log
 endef
 
@@ -56,7 +61,7 @@ define orfs_synth
 	@mkdir -p $(BUILD)/$(1)/reports
 	/usr/bin/time -f "$(1) synth: %e s wall, %M KB peak" -a -o $(BUILD)/$(1)/times.log \
 	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs NUM_CORES=$(NUM_CORES) \
+	    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs NUM_CORES=$(CORES_$(1)) \
 	    "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(2) synth > $(BUILD)/$(1)/synth.log 2>&1
 	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/1_synth.v
 	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/reports/synth_stat.txt
@@ -108,8 +113,8 @@ $(P)/3_place.odb: $(P)/place.hash $(P)/2_3_scan.odb
 # a corner, in a session of its own.
 define corner_timing
 	for corner in slow fast; do \
-	    $(3) STAGE=$(2) CORNER_VIEW=$$corner LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/corner_timing.tcl \
+	    $(3) STAGE=$(2) CORNER_VIEW=$$corner LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$(CORES_$(1)) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_init -threads $(CORES_$(1)) -exit flow/scripts/corner_timing.tcl \
 	    > $(BUILD)/$(1)/logs/$(2)_$$corner.log 2>&1; \
 	    cat $(BUILD)/$(1)/reports/$(2)_$${corner}_timing.txt; \
 	    if [ $(1) = ccm_port ]; then cat $(BUILD)/$(1)/reports/$(2)_$${corner}_tx_window.txt; fi; \

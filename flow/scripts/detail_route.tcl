@@ -10,7 +10,8 @@ foreach settings_stage {cts grt route} {
 }
 read_db $build/5_1_grt.odb
 set_dont_use $dont_use
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : "M4-$max_routing_layer"}]
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 file mkdir $build/reports
 
 # Antennas

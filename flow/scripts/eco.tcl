@@ -34,7 +34,8 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
 }
 
 set_dont_use $dont_use
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : "M4-$max_routing_layer"}]
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports scan_en]

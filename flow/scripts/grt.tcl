@@ -26,7 +26,9 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 
 # Global route
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+# A level may give its clock nets other layers (clock_routing_layers)
+set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : "M4-$max_routing_layer"}]
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -41,6 +43,10 @@ if {[info exists route_clock_ndr] && !$route_clock_ndr} {
     }
 }
 pin_access
+# A level's own step ahead of the global route (settings_grt.tcl)
+if {[llength [info procs pre_global_route]]} {
+    pre_global_route
+}
 # A level may give fewer rip-up rounds and take the overflow on to the
 # detailed router, whose rounds are shorter than the global router's
 set congestion_iterations [expr {[info exists grt_congestion_iterations] ? $grt_congestion_iterations : 50}]
