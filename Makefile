@@ -233,7 +233,8 @@ T := $(BUILD)/ccm_top
 TOP_PLACED := PORT_VIEWS=$(PLACED_VIEWS)
 
 $(T)/synth.hash: $(PLACED_VIEWS)/ccm_port.lef FORCE
-	$(call update_hash,$@,$(TOP_SOURCES) $(P)/abstract_place.hash flow/ccm_top/config.mk constraints/ccm_top.func.sdc)
+	$(call update_hash,$@,$(TOP_SOURCES) $(P)/abstract_place.hash flow/ccm_top/config.mk flow/ccm_top/synth_canonicalize.tcl \
+	    constraints/ccm_top.func.sdc)
 $(T)/1_synth.v: $(T)/synth.hash
 	$(call orfs_synth,ccm_top,PORT_VIEWS=$(CURDIR)/$(PLACED_VIEWS))
 

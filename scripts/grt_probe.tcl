@@ -5,7 +5,12 @@
 #
 #   DB=build/ccm_top/4_cts.odb OUT=build/probe LEVEL=ccm_top BUILD_DIR=build/ccm_top \
 #       PORT_VIEWS=build/ccm_port/grt_views [ROUNDS=0] [GRT_ARGS=-resistance_aware] \
-#       [TIMING=1 CORNER_VIEW=slow] openroad -no_init -threads 4 -exit scripts/grt_probe.tcl
+#       [TIMING=1 CORNER_VIEW=slow] [CLOCK_LAYERS=M5-M7] openroad -no_init -threads 4 -exit scripts/grt_probe.tcl
+#
+# The route is set up as flow/scripts/grt.tcl sets it up: the level's
+# clock layers (or CLOCK_LAYERS), layer adjustments, the tree's rule taken
+# off where the level routes clocks without it, pin access and the level's
+# pre_global_route step.
 source flow/scripts/setup.tcl
 source flow/$level/settings.tcl
 # The level's settings of this stage and the stages before it, where a
@@ -38,9 +43,24 @@ if {$timing} {
     probe_timing placement_estimate
 }
 
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+if {[info exists ::env(CLOCK_LAYERS)]} {
+    set clock_routing_layers $::env(CLOCK_LAYERS)
+}
+set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : "M4-$max_routing_layer"}]
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[info exists route_clock_ndr] && !$route_clock_ndr} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
+pin_access
+if {[llength [info procs pre_global_route]]} {
+    pre_global_route
 }
 set rounds [expr {[info exists ::env(ROUNDS)] ? $::env(ROUNDS) : 0}]
 set extra [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : ""}]

@@ -33,3 +33,6 @@ export ADDER_MAP_FILE         =
 export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 888
 export SYNTH_MEMORY_MAX_BITS  = 16384
+# Register arrays become flops before the memory pass can widen them, so
+# that each flop keeps its element's name (see the script)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/ccm_top/synth_canonicalize.tcl
