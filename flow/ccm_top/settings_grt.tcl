@@ -20,11 +20,8 @@ set route_clock_ndr 0
 # the slow corner's latency at the fast one too.
 set grt_repair 1
 set grt_hold_repair 0
-# Clock nets on M5 to M7. The tree is built on M5's resistance, and on
-# M4 to M7 the rip-up rounds rerouted the clock nets around the signal
-# wires of M4 (45% used and 641 units of overflow after twenty rounds):
-# the registers' latency at slow spread from 444-689 ps after the tree to
-# 248-1,205 ps on that route (run record top-grt-timing), and still to
-# 537-914 ps on the route of run top-route-3. M7 carries under 7% of the
-# signal demand.
-set clock_routing_layers M5-M7
+# Clock nets stay on M4 to M7 (grt.tcl's default). Routed on M5 to M7
+# alone, so that the rounds would not detour them around the signal wires
+# of M4, the registers' latency at slow on the route of the same tree came
+# to 553-916 ps against 543-881 ps, and setup to -323.0 ps against
+# -293.8 ps (run record top-synth-names, global route probes).
