@@ -23,6 +23,23 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_dont_use $dont_use
 
+# A level may take out the hold buffers of the tree stage's repair, which
+# ran with both corners loaded, and repair hold here alone
+# (settings_cts.tcl: corner_hold_only)
+if {[info exists corner_hold_only] && $corner_hold_only} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    # remove_buffers with no instance would take every buffer
+    if {[llength $names] > 0} {
+        remove_buffers [get_cells $names]
+    }
+    puts "Removed [llength $names] hold buffers of the tree stage"
+}
+
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
 
