@@ -33,11 +33,19 @@ if {[info exists corner_hold_only] && $corner_hold_only} {
             lappend names [$inst getName]
         }
     }
-    # remove_buffers with no instance would take every buffer
+    # remove_buffers with no instance, or with one that it does not match,
+    # takes every buffer (given a list of cell objects it took 29,681 where
+    # 3,108 were named), so the names go in one by one and the count of
+    # instances is checked after
+    set before [llength [[ord::get_db_block] getInsts]]
     if {[llength $names] > 0} {
-        remove_buffers [get_cells $names]
+        remove_buffers {*}$names
     }
-    puts "Removed [llength $names] hold buffers of the tree stage"
+    set removed [expr {$before - [llength [[ord::get_db_block] getInsts]]}]
+    if {$removed != [llength $names]} {
+        error "cts_hold: $removed instances removed where [llength $names] hold buffers were named"
+    }
+    puts "Removed $removed hold buffers of the tree stage"
 }
 
 estimate_parasitics -placement
