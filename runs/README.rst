@@ -17,6 +17,33 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-27-top-synth-names
+     - ccm_top
+     - from an empty build: synthesis that keeps the register arrays' element names, placement, tree with hold repaired at the fast corner alone
+     - -73.4 placed; -136.7 after the tree (-198.3 with the two-corner hold repair)
+     - -5,355 placed; -23,892 after the tree
+     - -6.6 ps (2) at slow, met at fast, after the tree
+     - not routed
+     - not routed
+     - not compared
+   * - 2026-12-27-top-synth-names, probe
+     - ccm_top
+     - global route of 20 rounds without repair on the earlier netlist's tree, clock nets on M4-M7 and on M5-M7 (scripts/grt_probe.tcl, slow corner alone)
+     - -293.8 (M4-M7), -323.0 (M5-M7)
+     - -398,602 (M4-M7), -297,983 (M5-M7)
+     - -70.5 ps (M4-M7), -97.7 ps (M5-M7); latency 543-881 and 553-916 ps
+     - 0
+     - not routed
+     - not compared
+   * - 2026-12-27-top-synth-names, partition
+     - ccm_port
+     - rebuilt from an empty build at 4 threads through sign-off (SIGNOFF PASS with --record)
+     - +4.3
+     - 0
+     - +12.5 ps
+     - 0
+     - 0 judged
+     - 11,221
    * - 2026-12-27-top-route-3
      - ccm_top
      - the global route of 2026-12-26-top-route-2 detail-routed (bounded at 18 iterations), ECO pass without repair, final stage, GDS, then the sign-off run

@@ -7,12 +7,12 @@ ccm_port,core_area_um2,20280.1
 ccm_port,die_area_um2,20906.4
 ccm_port,excepted_endpoints,5466
 ccm_port,exceptions,34
-ccm_port,hold_slack_ns,0.012529
+ccm_port,hold_slack_ns,0.012484
 ccm_port,max_delays_ns,10.888
 ccm_port,multicycles,-1
 ccm_port,period_ns,0.888
-ccm_port,power_mw,14.543
-ccm_port,setup_slack_ns,0.007393
+ccm_port,power_mw,14.5429
+ccm_port,setup_slack_ns,0.004263
 ccm_port,synth_cells,55917
 ccm_port,timed_endpoints,68171
-ccm_port,wire_length_um,564504
+ccm_port,wire_length_um,564505

@@ -34,7 +34,7 @@ Figures name the run that made them (runs/README.rst).
 | ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,453 | 2026-12-23-ci-flow |
 | ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | 98,421 | 2026-12-25-top-placement-5, see the specification's "Cell counts" |
 | core_clk setup at placement, ccm_port, SS | WNS no worse than -44 ps | -1.4 ps (1 endpoint) | 2026-12-24-port-route-4 (placement) |
-| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | not met on the 1.6:1 outline: -67.5 ps, 273 endpoints, -5.22 ns, through make on the frozen RTL (-27.6 ps on the 1.8:1 outline, 2026-12-26-top-grt-timing) | 2026-12-26-top-outline-16 |
+| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | not met on the 1.6:1 outline: -73.4 ps, 182 endpoints, -5.36 ns on the netlist with element names (-55.8 ps before it, 2026-12-27-top-route-3; -27.6 ps on the 1.8:1 outline, 2026-12-26-top-grt-timing) | 2026-12-27-top-synth-names |
 | tx_fclk window, ccm_port | within 120 ps of the falling edge | met routed and extracted, both corners (52.5 ps setup and 51.8 ps hold slack at slow) | 2026-12-24-port-route-5 |
 | tx_fclk window at ccm_top's pins | within 120 ps of the falling edge | +35.5 ps setup at slow after the top's tree, through the partition's rewritten view | 2026-12-25-top-cts-4 |
 | Utilization, ccm_port | 56% | 55.6% routed | 2026-12-25-port-route-7 (sign-off) |
@@ -50,14 +50,14 @@ Figures name the run that made them (runs/README.rst).
 | Protocol model check | no error, each under 5 minutes | pass | `make model` |
 | SLVT share | at most 32% | 17.6% ccm_port, 10.3% ccm_top, placed | 2026-12-23-ci-flow and 2026-12-24-top-placement run A, `scripts/floorplan_report.tcl` |
 | Mutants, ccm_port's draw | 85% | 86.7% (26 of 30); control draw 90% (18 of 20) | 2026-12-25-port-route-7 (sign-off) |
-| IR drop, ccm_port | 0.8% | 0.25% | 2026-12-27-top-route-3 (partition's sign-off) |
-| core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +7.4 ps setup, +12.5 ps hold | 2026-12-27-top-route-3 (partition's sign-off on the flow scripts of commit 0f4330b and later) |
-| core_clk setup and hold, ccm_top after the tree, SS / FF | met | -33.7 ps setup at slow (169 endpoints, -2.11 ns), hold met at both corners, setup met at fast; placement parasitics, each corner alone (-68.0 ps before the pins were balanced, 2026-12-26-top-outline-16) | 2026-12-27-top-route-3 |
+| IR drop, ccm_port | 0.8% | 0.25% | 2026-12-27-top-route-3 and 2026-12-27-top-synth-names (partition's sign-off) |
+| core_clk setup and hold, ccm_port routed, sign-off, SS / FF | met | +4.3 ps setup, +12.5 ps hold (+7.4 ps and +12.5 ps with the detailed route at 8 threads, 2026-12-27-top-route-3) | 2026-12-27-top-synth-names (partition's sign-off from an empty build, 4 threads) |
+| core_clk setup and hold, ccm_top after the tree, SS / FF | met | not met on the netlist with element names: -136.7 ps setup at slow (1,197 endpoints, -23.9 ns) and -6.6 ps hold (2) at slow, setup and hold met at fast; placement parasitics, each corner alone (-33.7 ps setup and hold met on the earlier netlist, 2026-12-27-top-route-3) | 2026-12-27-top-synth-names |
 | core_clk setup and hold, ccm_top on its global route, SS / FF | met | after the stage's repair and reroute, with legalization holding the cells that repair left alone: -218.1 ps setup (1,426 endpoints) and -65.1 ps hold at slow, -16.7 ps setup and -111.5 ps hold (932) at fast, each corner alone; no overflow (-312.3 ps and -172.0 ps before, 2026-12-26-top-route-2) | 2026-12-27-top-route-3 |
 | core_clk setup and hold, ccm_top routed and extracted, SS / FF | met | not met on the route of 2026-12-26-top-route-2's global route: -346.2 ps setup (4,549 endpoints) and -168.7 ps hold at slow, -61.9 ps setup and -209.3 ps hold (3,482) at fast, each corner alone | 2026-12-27-top-route-3 |
 | Detailed route, ccm_top | no violation | 3 M2 shorts after 18 iterations (5.0 hours at 8 threads) | 2026-12-27-top-route-3 |
-| core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 27.5 ps (2026-12-27-top-route-3, partition's sign-off); clock slew 55.0 ps (2026-12-26-top-route-2) | see the runs |
-| Power, ccm_port, workload at SS | | 14.54 mW | 2026-12-27-top-route-3 (partition's sign-off) |
+| core_clk port skew and clock slew, ccm_port | 44.4 ps, 60 ps | 27.9 ps and 50.4 ps (partition's sign-off) | 2026-12-27-top-synth-names |
+| Power, ccm_port, workload at SS | | 14.54 mW | 2026-12-27-top-route-3 and 2026-12-27-top-synth-names (partition's sign-off) |
 | Flat timing, core_clk through the hierarchy, SS / FF | met; insertion 600 ps, skew 100 ps | not met on the route of the earlier global route: -346 ps setup and -182 ps hold at slow, -42 ps setup and -209 ps hold at fast (func); insertion 1,006 ps and skew 455 ps at slow (`make own-checks`) | 2026-12-27-top-route-3 |
 | IR drop, ccm_top | 2.2% | not measured: the sign-off run had not reached its IR group at the session's end | |
 
@@ -133,8 +133,9 @@ Figures name the run that made them (runs/README.rst).
 - Partition: routed, with the ECO stage (extraction in a session of its
   own, slow clock leaves split, a full reroute from the guides when a pin
   loses its access); its sign-off run ends in SIGNOFF PASS
-  (2026-12-25-port-route-7, and again on the current scripts in
-  2026-12-26-top-route-2). Its timing views now carry tx_fclk as an
+  (2026-12-25-port-route-7, again on the current scripts in
+  2026-12-26-top-route-2, and from an empty build at the pinned 4 threads
+  in 2026-12-27-top-synth-names: +4.3 ps setup, +12.5 ps hold). Its timing views now carry tx_fclk as an
   inverting arc from tx_clk (the view writer gave it a negative delay),
   which made the top's transmit window read as in the partition.
 - Top: placed through make on the frozen RTL on the partition's global-route
@@ -155,8 +156,24 @@ Figures name the run that made them (runs/README.rst).
   partitions' pins: on it the top places at -55.8 ps over 240 endpoints,
   still over the -44 ps asked of placed timing, and has -33.7 ps of setup
   and no hold miss after its tree (2026-12-27-top-route-3). Its global-route
-  stage was still repairing at the record; its detailed route is the next
-  run. The outline of 1.6:1 is further from the requirements' rectangle of
+  stage was still repairing at the record.
+  The top's synthesis now maps its register arrays to flops before Yosys's
+  memory pass can widen them into wide words, so every flop keeps its
+  element's name; sign-off's comparison with the RTL then finds 2,063
+  registers that differ instead of 3,716, and no SRAM input
+  (2026-12-27-top-synth-names). On that netlist the top places at
+  -73.4 ps over 182 endpoints. Its tree stage's hold repair, which runs
+  with both corners loaded, had put up to seven buffers on mesh input
+  paths that neither corner alone needed (-198.3 ps of setup at slow); the
+  top now takes those buffers out and repairs hold at the fast corner
+  alone. With that, the tree stage gives -136.7 ps of setup at slow over
+  1,197 endpoints, worst from mesh_in_class into the mesh interface, and
+  meets hold but for -6.6 ps on 2 endpoints at slow: the mesh inputs'
+  hold at fast, budgeted from the mean clock arrival, still costs buffers
+  that setup at slow cannot afford. Routing the clock nets on M5 to M7 instead of M4 to M7
+  did not keep the registers' latency from growing on the global route
+  (a probe in the same record), and the cause of that growth is still to
+  be found. The outline of 1.6:1 is further from the requirements' rectangle of
   about 2:1 than 1.8:1 was; the specification's Outline gives the reason.
 - Insertion of core_clk at the top is over 600 ps and its skew over
   100 ps. The partitions' clock pins are fed by stubs from the root at the
@@ -176,22 +193,25 @@ Figures name the run that made them (runs/README.rst).
   600 ps (2026-12-26-port-tree-trunk). A core_clk pin nearer the partition
   row is the remedy that the specification's Clocking names.
 - CI: `.ci/run` in a fresh clone with an empty HOME passed on commits
-  a286bed, 94b5537, ec3c0b8, ae6e4d6, 0a12caa, 75dff47 and 4390d57 (`make
-  ci`, 8 of 8) in 39, 31, 31, 20, 27, 25 and 30 minutes on a machine shared
-  with the flow. The later commit d46fcf2 changes the top's listed
-  crossings, which CI's checks parse but do not judge (the crossings item
-  is not in CI's runs); the rest are the README and run records.
+  a286bed, 94b5537, ec3c0b8, ae6e4d6, 0a12caa, 75dff47, 4390d57 and
+  031e9d2 (`make ci`, 8 of 8) in 39, 31, 31, 20, 27, 25, 30 and 32 minutes
+  on a machine shared with the flow. The later commit cc8d045 changes the
+  top's tree stage, which CI does not run; the rest are the README and run
+  records.
 - Both levels are far above the plan's cell estimates; the specification's
   "Cell counts" gives the breakdown. The top's cells fail sign-off's size
   bar, and signoff/pending says so.
-- Not yet done: the detailed route of the current flow's global route
-  (about five hours at 8 threads and 42 GB, so nothing else large runs
-  beside it), the top's ECO repair, a complete sign-off run of the top
+- Not yet done: the top's global-route stage and detailed route on the
+  netlist with element names (over three hours and about five hours at
+  8 threads, 42 GB for the latter; this run began from an empty build
+  folder, and the rebuild and both routes do not fit one session), the
+  top's ECO repair, a complete sign-off run of the top
   (the first, on the earlier route, had passed bench, design, coverage,
   equiv, gatesim, mutants and power and reported the structure, crossings, rtl and
   LVS misses of 2026-12-27-top-route-3 when the session ended, with its
-  DRC, timing and IR groups unreported), the top's rtl miss
-  (signoff/pending), and clock nets that the global route does not detour.
+  DRC, timing and IR groups unreported), the rest of the top's rtl miss
+  (signoff/pending), and the cause of the clock latency's growth on the
+  global route.
   Flat timing through the hierarchy ran on that route: -346 ps setup and
   -209 ps hold, core_clk insertion 1,006 ps and skew 455 ps at slow.
 
@@ -214,7 +234,9 @@ The project needs the tools of this machine kind: `signoff` (the sign-off
 command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA
 (`sta`), Yosys with read_slang, Verilator, Icarus Verilog and KLayout, and
 rumur from Debian for `make model`. `build/` holds every result and can be a
-link to a cache folder.
+link to a cache folder. Each level's OpenROAD stages run at a pinned
+thread count (`CORES_ccm_port`, 4, and `CORES_ccm_top`, 8, in the Makefile),
+since a stage repeats exactly only at the same count.
 
 ## Documents
 
