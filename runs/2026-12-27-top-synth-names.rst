@@ -201,6 +201,17 @@ that setup at slow cannot afford; that is the next thing to mend, by the
 capture registers' clock or by the inputs' paths. The global-route stage
 on this tree was started and had not ended when this record was written.
 
+The worst path, timed a corner alone on placement parasitics, shows where
+the budget goes. The input delay counts from the reference register's
+clock pin, a gated register of the mesh interface, which the late derate
+puts at 695.2 ps at slow, while the early derate puts push[1][0]'s clock at
+611.4 ps; no reconvergence credit is given between the two, so 83.8 ps of
+the period go to the clocks before any logic. At fast the same pins sit at
+375.2 ps and 425.0 ps for hold, and the hold buffers on mesh_in_class[1]
+(three BUFx2 in series) then add to the slow path. The 5% derates act on
+the whole 600 to 750 ps of insertion, so a shorter tree, the
+specification's 600 ps, is also the cure for the mesh inputs.
+
 Not run
 -------
 
