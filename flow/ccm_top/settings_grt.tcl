@@ -19,6 +19,27 @@ set route_clock_ndr 0
 # cannot mend, and with both corners in one session the gated clocks take
 # the slow corner's latency at the fast one too.
 set grt_repair 1
+# Setup repair on the global route's parasitics went from -202 to -138 ps
+# in its first 80 iterations and to -76 ps after 690, two hours at 8
+# threads, and had not ended (run record rtl-mends). At the top it stops
+# after this many iterations (each one an endpoint's move), so that the
+# stage's run time is known beforehand. The bound is added to the stage's
+# repair_timing call from the hook below, which grt.tcl runs ahead of the
+# global route; grt.tcl itself stays as the partition's global route read
+# it, so that the partition's stages are not run again.
+set grt_repair_iterations 300
+proc pre_global_route {} {
+    if {[llength [info commands ::repair_timing_unbounded]] == 0} {
+        rename ::repair_timing ::repair_timing_unbounded
+        proc ::repair_timing {args} {
+            if {"-setup" in $args && "-max_iterations" ni $args} {
+                lappend args -max_iterations $::grt_repair_iterations
+            }
+            puts "repair_timing $args"
+            ::repair_timing_unbounded {*}$args
+        }
+    }
+}
 set grt_hold_repair 0
 # Clock nets stay on M4 to M7 (grt.tcl's default). Routed on M5 to M7
 # alone, so that the rounds would not detour them around the signal wires

@@ -64,37 +64,86 @@ proc layout_of {block} {
     return $layout
 }
 
+# Paths from input ports aim higher. The SDC counts their budgets from the
+# register nearest the clock's mean arrival; with both corners in this
+# session at_mean_arrival names one register for both, while sign-off,
+# a corner at a time, names the nearest at each. On the partition of run
+# rtl-mends the flow read +10.7 ps on down_dat_half into u_tx_link where
+# sign-off read -0.14 ps at SS.
+set input_allowance 15
+proc judged {path_end} {
+    set clock [get_property $path_end endpoint_clock]
+    if {$clock eq "" || $clock eq "NULL"} {
+        return 1
+    }
+    set name [get_name $clock]
+    expr {$name ne "tx_fclk" && ![string match *_tx_fclk $name]}
+}
+# The instances on the short paths. A search frees the paths of the one
+# before it, so each search's pins are read before the next one.
+proc path_instances {path_ends} {
+    set names {}
+    foreach path_end $path_ends {
+        if {[judged $path_end]} {
+            foreach pin [[$path_end path] pins] {
+                lappend names [get_full_name [$pin instance]]
+            }
+        }
+    }
+    return $names
+}
+proc short_path_instances {} {
+    set names [path_instances [find_timing_paths -path_delay max -slack_max $::setup_margin \
+                                   -group_path_count 100 -endpoint_path_count 1]]
+    lappend names {*}[path_instances [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                                          -slack_max [expr {$::setup_margin + $::input_allowance}] \
+                                          -group_path_count 100 -endpoint_path_count 1]]
+    return [lsort -unique $names]
+}
+proc worst_input_slack {} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+        if {[judged $path_end]} {
+            set worst [expr {min($worst, [get_property $path_end slack])}]
+        }
+    }
+    return $worst
+}
+proc needs_swaps {} {
+    expr {[worst_slack_of max] < $::setup_margin || [worst_input_slack] < $::setup_margin + $::input_allowance}
+}
+
 set worst_setup [worst_slack_of max]
 set worst_hold [worst_slack_of min]
-puts [format "ECO Vt: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
+puts [format "ECO Vt: worst setup %.1f ps, from inputs %.1f ps, worst hold %.1f ps" \
+    $worst_setup [worst_input_slack] $worst_hold]
 
-if {$worst_setup < $setup_margin} {
+if {[needs_swaps]} {
     set before [layout_of $block]
     # repair_timing with its Vt-swap move alone crashes here, so cells on
     # the failing paths go to the fastest flavour that the level allows,
     # a round at a time, until setup meets the margin
     set database [ord::get_db]
-    for {set round 0} {$round < 20 && [worst_slack_of max] < $setup_margin} {incr round} {
+    for {set round 0} {$round < 20 && [needs_swaps]} {incr round} {
         set swaps 0
-        foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 -endpoint_path_count 1] {
-            foreach pin [[$path_end path] pins] {
-                set inst [$block findInst [get_full_name [$pin instance]]]
-                if {$inst eq "NULL" || [$inst isDoNotTouch] || [drives_clock $inst]} {
-                    continue
-                }
-                set name [[$inst getMaster] getName]
-                if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} {
-                    continue
-                }
-                set faster [$database findMaster ${base}_ASAP7_75t_SL]
-                if {$faster ne "NULL" && [llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]
-                    && ![barred ${base}_ASAP7_75t_SL]} {
-                    $inst swapMaster $faster
-                    incr swaps
-                }
+        foreach name [short_path_instances] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [drives_clock $inst]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+                continue
+            }
+            set faster [$database findMaster ${base}_ASAP7_75t_SL]
+            if {$faster ne "NULL" && [llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]
+                && ![barred ${base}_ASAP7_75t_SL]} {
+                $inst swapMaster $faster
+                incr swaps
             }
         }
-        puts [format "ECO Vt: round %d, %d cells to SL, worst setup %.1f ps" $round $swaps [worst_slack_of max]]
+        puts [format "ECO Vt: round %d, %d cells to SL, worst setup %.1f ps, from inputs %.1f ps" \
+            $round $swaps [worst_slack_of max] [worst_input_slack]]
         if {$swaps == 0} {
             break
         }
