@@ -136,6 +136,37 @@ margin and receive spread on this final stage: 624.8 ps and 316.2 ps (d_ptr
 160.4 ps, d_data 375.9 ps at slow); 37.8 and 57.8 ps at slow, 22.9 and
 32.3 ps at fast.
 
+Third sign-off run
+~~~~~~~~~~~~~~~~~~
+
+The SDC counts an input's budget from the port register nearest the mean
+clock arrival. With both corners loaded the flow names one such register
+for both, while sign-off names the nearest at each corner, which is why
+the flow read +10.7 ps where sign-off read -0.14 ps. The ECO Vt stage now
+swaps until paths from input ports have 20 ps and the rest 5 ps (commit
+1a625dc): one round of 50 cells, worst setup +12.3 ps, from inputs
++21.1 ps, hold unchanged at +14.0 ps (207 s). The final stage met every
+clock at both corners, with the transmit window at 40.4 ps of setup and
+50.3 ps of hold slack at slow (38.4 and 84.3 ps at fast). ``signoff run
+signoff/ccm_port.toml -j 6 --record`` with the row ccm_port:slack still in
+signoff/pending said that nothing failed under it; with the row removed
+(about 48 minutes, beside the top's global route)::
+
+    PASS  slack   setup/func/SS 0.010331 ns, up_dathdr_pop to
+                  u_ingress/u_dathdr_queue/out_data[33]$_DFFE_PP_/D
+                  hold/func/FF 0.013981 ns; hold/func/SS 0.028854 ns
+    PASS  clocks  port skew of core_clk 40.5 ps at SS (0 of 3625 over)
+    PASS  ir      0.257 % VDD, 0.265 % VSS
+    PASS  power   14.4 mW on the workload at SS
+    PASS  mutants 86.667 % (26 of 30), control 90 % (18 of 20)
+    SIGNOFF PASS ccm_port: 26 passed; not applicable: frozen, macros,
+                 antenna, rebuilt, levels, goals, faults, record
+
+runs/signoff.csv holds this run's figures. Mutant survivors are those of
+the second run (6, 19, 23 and 29 of the all draw, 99 and 108 of the
+control draw). The lane FIFO margin on this final stage is 624.8 ps at
+slow (d_ptr 160.4 ps, d_data 375.9 ps).
+
 Transmit lane FIFO margin (scripts/lane_fifo_margin.tcl, on the final
 stage) against 1,336 ps at depth 4:
 

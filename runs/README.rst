@@ -28,9 +28,9 @@ is standard-cell area without fill.
      - not compared
    * - 2026-12-28-rtl-mends, partition
      - ccm_port
-     - from its synthesis through the ECO (its route redone from the guides after DRT-1231), the new ECO Vt stage, final stage and views, then sign-off twice (SIGNOFF FAIL: port skew 61.3 ps with clock buffers swapped by the ECO Vt stage; then setup -0.14 ps on one input path, port skew 40.5 ps)
-     - -11.6 after the ECO; +10.6 after the ECO Vt stage; -0.14 at sign-off
-     - -0.14 at sign-off
+     - from its synthesis through the ECO (its route redone from the guides after DRT-1231), the new ECO Vt stage, final stage and views, then sign-off three times (SIGNOFF FAIL: port skew 61.3 ps with clock buffers swapped by the ECO Vt stage; SIGNOFF FAIL: setup -0.14 ps on one input path, port skew 40.5 ps; SIGNOFF PASS with input paths aimed 15 ps higher)
+     - -11.6 after the ECO; +12.3 after the ECO Vt stage; +10.3 at sign-off
+     - 0 at sign-off
      - +14.0 ps at sign-off (FF)
      - 0
      - 0 judged (sign-off's DRC group passes)

@@ -11,8 +11,8 @@ ccm_port,hold_slack_ns,0.013981
 ccm_port,max_delays_ns,11.388
 ccm_port,multicycles,-1
 ccm_port,period_ns,0.888
-ccm_port,power_mw,14.3994
-ccm_port,setup_slack_ns,-0.00014
+ccm_port,power_mw,14.3964
+ccm_port,setup_slack_ns,0.010331
 ccm_port,synth_cells,55942
 ccm_port,timed_endpoints,68171
 ccm_port,wire_length_um,549501

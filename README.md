@@ -11,13 +11,12 @@ partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 ![ccm_top placed on the 1.6:1 outline (run 2026-12-28-rtl-mends), SRAMs and partitions in grey](runs/ccm_top_placed_mends.png)
 
 The design is **not signed off**. The partition `ccm_port` is routed to GDS
-on the current RTL, and its sign-off run passes every group but slack: one
-input path misses setup at SS by 0.14 ps (2026-12-28-rtl-mends). The top `ccm_top` has been routed to GDS once, on
-an earlier RTL (2026-12-27-top-route-3), with timing, clock insertion and
-three shorts missed. On the current RTL the top is placed and has its
-clock tree; its global-route stage did not end within the session
-(2026-12-28-rtl-mends). Every miss stands in signoff/pending with its
-figure and run.
+on the current RTL and signed off (SIGNOFF PASS, run 2026-12-28-rtl-mends).
+The top `ccm_top` has been routed to GDS once, on an earlier RTL
+(2026-12-27-top-route-3), with timing, clock insertion and three shorts
+missed. On the current RTL the top is placed and has its clock tree; its
+global-route stage is the latest that ran (2026-12-28-top-grt-legalize).
+Every miss stands in signoff/pending with its figure and run.
 
 ## Targets and results
 
@@ -30,9 +29,9 @@ slow and fast corners, each timed alone.
 | Mutants, ccm_top, all draw / control draw | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20); survivors under *Open items* | sign-off's mutants group on commit 5ae97ba |
 | Coverage, lines / branches | 90% / 90% | 99.92% / 99.52% (ccm_top) | sign-off's coverage group on commit 5ae97ba |
 | ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,942 | 2026-12-28-rtl-mends |
-| core_clk setup and hold, ccm_port routed, sign-off | met | not met by 0.14 ps: setup -0.14 ps at SS on 1 of 33,173 endpoints (down_dat_half into u_tx_link), hold +14.0 ps at FF and +28.9 ps at SS | 2026-12-28-rtl-mends |
-| tx_fclk window, ccm_port routed | within 120 ps of the falling edge | met: 44.1 ps setup and 52.3 ps hold slack at SS, 38.4 ps and 84.3 ps at FF | 2026-12-28-rtl-mends |
-| Transmit lane FIFO margin, ccm_port routed (specification, Sizes and margins) | d_ptr + d_data + clock offsets within 1,336 ps at depth 4 | 636.1 ps at SS, 318.8 ps at FF (d_ptr 160.4 ps, d_data 376.4 ps at SS, each bounded at 500 ps) | 2026-12-28-rtl-mends, `make lane-fifo-margin-slow lane-fifo-margin-fast` |
+| core_clk setup and hold, ccm_port routed, sign-off | met | met: setup +10.3 ps at SS (input up_dathdr_pop), hold +14.0 ps at FF and +28.9 ps at SS | 2026-12-28-rtl-mends |
+| tx_fclk window, ccm_port routed | within 120 ps of the falling edge | met: 40.4 ps setup and 50.3 ps hold slack at SS, 38.4 ps and 84.3 ps at FF | 2026-12-28-rtl-mends |
+| Transmit lane FIFO margin, ccm_port routed (specification, Sizes and margins) | d_ptr + d_data + clock offsets within 1,336 ps at depth 4 | 624.8 ps at SS, 316.2 ps at FF (d_ptr 160.4 ps, d_data 375.9 ps at SS, each bounded at 500 ps) | 2026-12-28-rtl-mends, `make lane-fifo-margin-slow lane-fifo-margin-fast` |
 | Receive capture spread at the partition's pins, lane and port | 40 ps, 80 ps | 37.8 ps and 57.8 ps at SS, 22.9 ps and 32.3 ps at FF | 2026-12-28-rtl-mends, `make lane-skew-slow lane-skew-fast` |
 | core_clk port skew and clock slew, ccm_port, sign-off | 44.4 ps, 60 ps | 40.5 ps at SS, 29.9 ps at TT, 23.4 ps at FF; clock slew 50.0 ps | 2026-12-28-rtl-mends |
 | IR drop, ccm_port | 0.8% | 0.26% VDD, 0.27% VSS | 2026-12-28-rtl-mends |
