@@ -184,16 +184,27 @@ $(P)/6_final.gds: $(P)/6_final.odb
 	$(call gds_stream,ccm_port)
 
 # Abstracts of the partition for the top, one session a corner: $(1) stage,
-# $(2) folder. The placed views serve the top's synthesis and placement, so
+# $(2) folder, $(3) corners if not all three. The placed views serve the top's synthesis and placement, so
 # those need no routed partition; the routed views serve the rest.
 define port_abstract
 	@mkdir -p $(2)
-	for corner in slow fast typical; do \
+	for corner in $(or $(3),slow fast typical); do \
 	    ABSTRACT_STAGE=$(1) ABSTRACT_DIR=$(2) CORNER_VIEW=$$corner LEVEL=ccm_port BUILD_DIR=$(P) NUM_CORES=4 \
 	    FLOW_HOME=$(FLOW_HOME) /usr/bin/time -f "ccm_port abstract $(1) $$corner: %e s wall, %M KB peak" -a -o $(P)/times.log \
 	    $(OPENROAD) -no_init -threads 4 -exit flow/scripts/abstract.tcl 2>&1 | tee $(P)/logs/abstract_$(1)_$$corner.log > /dev/null; \
 	done
 endef
+
+# The top's synthesis keeps the partition a black box and maps none of its
+# arcs: against the routed views it gave the placed views' netlist byte for
+# byte. It reads the views of the partition's floorplan, the slow corner
+# alone, so that it can start before the partition is placed.
+FLOORPLAN_VIEWS := $(P)/floorplan_views
+
+$(P)/abstract_floorplan.hash: $(P)/floorplan.hash FORCE
+	$(call update_hash,$@,$(P)/floorplan.hash $(STAGE_SCRIPTS) flow/scripts/abstract.tcl flow/scripts/view_clock_output.py constraints/ccm_port.func.sdc)
+$(FLOORPLAN_VIEWS)/ccm_port.lef: $(P)/abstract_floorplan.hash $(P)/2_1_floorplan.odb
+	$(call port_abstract,2_1_floorplan,$(FLOORPLAN_VIEWS),slow)
 
 PLACED_VIEWS := $(P)/placed_views
 
@@ -236,21 +247,22 @@ clean-port:
 # ----------------------------------------------------------------- ccm_top
 T := $(BUILD)/ccm_top
 
-# ccm_port is a black box here, read from its placed views up to the top's
-# scan stage, and from its routed views from placement on
+# ccm_port is a black box here, read from its floorplan's views in
+# synthesis, its placed views up to the top's scan stage, and from its
+# global route's or routed views from placement on
 TOP_PLACED := PORT_VIEWS=$(PLACED_VIEWS)
 
 # The top's stages hash the partition's view files that they read, so that
 # views written again with the same content restart nothing
 port_views = $(addprefix $(1)/,ccm_port.lef $(foreach corner,slow fast typical,ccm_port_$(corner).lib ccm_port_$(corner)_latency.tcl))
 
-$(T)/synth.hash: $(PLACED_VIEWS)/ccm_port.lef FORCE
-	$(call update_hash,$@,$(TOP_SOURCES) $(call port_views,$(PLACED_VIEWS)) flow/ccm_top/config.mk flow/ccm_top/synth_canonicalize.tcl \
+$(T)/synth.hash: $(FLOORPLAN_VIEWS)/ccm_port.lef FORCE
+	$(call update_hash,$@,$(TOP_SOURCES) $(addprefix $(FLOORPLAN_VIEWS)/,ccm_port.lef ccm_port_slow.lib) flow/ccm_top/config.mk flow/ccm_top/synth_canonicalize.tcl \
 	    constraints/ccm_top.func.sdc)
 $(T)/1_synth.v: $(T)/synth.hash
-	$(call orfs_synth,ccm_top,PORT_VIEWS=$(CURDIR)/$(PLACED_VIEWS))
+	$(call orfs_synth,ccm_top,PORT_VIEWS=$(CURDIR)/$(FLOORPLAN_VIEWS))
 
-$(T)/floorplan.hash: $(T)/1_synth.v FORCE
+$(T)/floorplan.hash: $(T)/1_synth.v $(PLACED_VIEWS)/ccm_port.lef FORCE
 	$(call update_hash,$@,$(T)/1_synth.v $(call port_views,$(PLACED_VIEWS)) $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl \
 	    flow/scripts/floorplan.tcl flow/scripts/floorplan_ccm_top.tcl flow/scripts/macros_ccm_top.tcl \
 	    flow/scripts/pins_ccm_top.tcl)
@@ -273,7 +285,8 @@ $(T)/2_3_scan.odb: $(T)/scan.hash $(T)/2_2_pdn.odb
 # routed views, so that the top's repair and its final timing see the
 # partition as signed off. The placed views' clock tree arc is the
 # unbuffered clock net's delay (about 1 ns), so with ideal clocks they show
-# the partition's outputs about 1 ns early; they serve synthesis only.
+# the partition's outputs about 1 ns early; they serve the floorplan, grid
+# and scan stages alone, which time nothing.
 TOP_EARLY := PORT_VIEWS=$(GRT_VIEWS)
 TOP_ROUTED := PORT_VIEWS=$(P)
 

@@ -1,7 +1,7 @@
 # Abstract of a level for its parent: LEF and one Liberty view a session.
-# The partition's views serve the top. From the placed partition with
-# estimated parasitics, they serve the top's synthesis and placement; from
-# the routed one, with the corner's extracted parasitics, its clock tree,
+# The partition's views serve the top. From its floorplan they serve the
+# top's synthesis. From the placed partition with estimated parasitics, they
+# serve the top's floorplan and placement; from the routed one, with the corner's extracted parasitics, its clock tree,
 # routing and sign-off. Views from the global route, with its estimates, let
 # the top's clock tree start while the partition is detail-routed. The
 # routed top's views are the block's hand-off to the chip.
@@ -49,7 +49,11 @@ proc read_view_sdc {} {
     }
 }
 
-if {$stage eq "3_place"} {
+if {$stage eq "2_1_floorplan"} {
+    # Pins and cell delays alone, for the top's synthesis, which keeps the
+    # partition a black box and reads none of its arcs
+    read_view_sdc
+} elseif {$stage eq "3_place"} {
     read_view_sdc
     estimate_parasitics -placement
 } elseif {$stage eq "4_cts"} {
