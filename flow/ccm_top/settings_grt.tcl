@@ -19,15 +19,26 @@ set route_clock_ndr 0
 # cannot mend, and with both corners in one session the gated clocks take
 # the slow corner's latency at the fast one too.
 set grt_repair 1
-# Setup repair on the global route's parasitics went from -202 to -138 ps
-# in its first 80 iterations and to -76 ps after 690, two hours at 8
-# threads, and had not ended (run record rtl-mends). At the top it stops
-# after this many iterations (each one an endpoint's move), so that the
-# stage's run time is known beforehand. The bound is added to the stage's
-# repair_timing call from the hook below, which grt.tcl runs ahead of the
-# global route; grt.tcl itself stays as the partition's global route read
-# it, so that the partition's stages are not run again.
+# Setup repair on the global route's parasitics: after the tree built on
+# the mended RTL it went from -202.2 to -74.5 ps in 3,400 moves (about
+# 1.5 hours at 8 threads; run record top-grt-legalize). The
+# -max_iterations bound below is added to the stage's repair_timing call
+# from the hook, which grt.tcl runs ahead of the global route; that run
+# shows that the bound does not end the repair at this many moves, so the
+# stage's run time is not known beforehand. grt.tcl itself stays as the
+# partition's global route read it, so that the partition's stages are not
+# run again.
 set grt_repair_iterations 300
+# Legalization after repair moves only the new and resized cells. Buffers
+# that repair_design puts on a long wire over an SRAM can lie farther from
+# a free site than the legalizer's default reach (500 sites, 100 rows,
+# about 27 um each way, while the data buffer's SRAMs are up to 84 um
+# tall): in that run five such buffers in the data buffer found no site
+# and the stage stopped after 2.6 hours. The hook therefore saves the
+# repaired database before legalization (5_1_grt_repaired.odb, a restart
+# point beside the stage's result) and, when legalization fails, runs it
+# again with a reach of grt_dpl_retry_reach um in x and y.
+set grt_dpl_retry_reach {60 120}
 proc pre_global_route {} {
     if {[llength [info commands ::repair_timing_unbounded]] == 0} {
         rename ::repair_timing ::repair_timing_unbounded
@@ -37,6 +48,16 @@ proc pre_global_route {} {
             }
             puts "repair_timing $args"
             ::repair_timing_unbounded {*}$args
+        }
+    }
+    if {[llength [info commands ::detailed_placement_default_reach]] == 0} {
+        rename ::detailed_placement ::detailed_placement_default_reach
+        proc ::detailed_placement {args} {
+            write_db $::build/5_1_grt_repaired.odb
+            if {[catch {::detailed_placement_default_reach {*}$args} message]} {
+                puts "detailed_placement: $message; again with -max_displacement {$::grt_dpl_retry_reach}"
+                ::detailed_placement_default_reach {*}$args -max_displacement $::grt_dpl_retry_reach
+            }
         }
     }
 }
