@@ -24,6 +24,9 @@ NUM_CORES ?= 8
 # top's synthesis and placement, so the two together stay within 12 cores.
 CORES_ccm_port ?= 4
 CORES_ccm_top ?= $(NUM_CORES)
+# The top's detailed route runs alone and takes most of a top rebuild
+# (five hours at 8 threads, 42 GB at its peak), so it has a count of its own
+CORES_ccm_top_route ?= 12
 BUILD := build
 
 # Synthesis maps no flop to DFFHQx4, which has no scan twin. The platform
@@ -44,12 +47,12 @@ define update_hash
 endef
 
 # One OpenROAD stage: $(1) level, $(2) stage script, $(3) log name, $(4)
-# more environment
+# more environment, $(5) threads if not the level's
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	$(4) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$(CORES_$(1)) FLOW_HOME=$(FLOW_HOME) \
+	$(4) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$(or $(5),$(CORES_$(1))) FLOW_HOME=$(FLOW_HOME) \
 	/usr/bin/time -f "$(1) $(3): %e s wall, %M KB peak" -a -o $(BUILD)/$(1)/times.log \
-	$(OPENROAD) -no_init -threads $(CORES_$(1)) -exit flow/scripts/$(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log > /dev/null
+	$(OPENROAD) -no_init -threads $(or $(5),$(CORES_$(1))) -exit flow/scripts/$(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log > /dev/null
 	@tail -1 $(BUILD)/$(1)/times.log
 endef
 
@@ -315,7 +318,7 @@ $(T)/route.hash: $(T)/grt.hash FORCE
 	$(call update_hash,$@,$(T)/grt.hash $(STAGE_SCRIPTS) flow/ccm_top/settings.tcl flow/ccm_top/settings_route.tcl \
 	    flow/scripts/detail_route.tcl)
 $(T)/5_route.odb: $(T)/route.hash $(T)/5_1_grt.odb
-	$(call openroad_stage,ccm_top,detail_route.tcl,5_2_route,$(TOP_EARLY))
+	$(call openroad_stage,ccm_top,detail_route.tcl,5_2_route,$(TOP_EARLY),$(CORES_ccm_top_route))
 	$(call corner_timing,ccm_top,5_route,$(TOP_EARLY))
 
 $(T)/eco.hash: $(T)/route.hash $(P)/ccm_port.lef FORCE

@@ -17,6 +17,15 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-28-top-grt-legalize
+     - ccm_top
+     - the global-route stage, first stopped in legalization (DPL-0036, five repair buffers out of reach), then through with a wider reach on a second try; detailed route started
+     - -74.5 at the end of repair; -166.3 after the incremental route
+     - -16,277 after the incremental route
+     - -41.2 ps at SS, -77.5 ps at FF (not repaired in this stage)
+     - 0
+     - not routed
+     - 18,474
    * - 2026-12-28-rtl-mends
      - ccm_top
      - the three RTL mends and the synthesis that merges no flop without a reset: placement, tree, then the global-route stage

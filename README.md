@@ -42,6 +42,7 @@ slow and fast corners, each timed alone.
 | ccm_top against the RTL (sign-off's rtl group) | every register and macro input equal | 13 of 19,425 registers differ (scratch synthesis of the current script) | 2026-12-28-rtl-mends |
 | core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | not met: -71.4 ps, 395 endpoints, -11.1 ns | 2026-12-28-rtl-mends |
 | core_clk setup and hold, ccm_top after the tree, SS / FF | met | not met: -121.6 ps setup at SS (443 endpoints, -7.2 ns), worst from mesh_in_data into the mesh interface; hold met at SS and FF; setup met at FF | 2026-12-28-rtl-mends |
+| core_clk setup and hold, ccm_top at global route, SS / FF | met | not met: -166.3 ps setup at SS (554 endpoints, -16.3 ns), hold -41.2 ps at SS and -77.5 ps at FF (not repaired in that stage); core_clk latency 502.9 to 834.0 ps at SS | 2026-12-28-top-grt-legalize |
 | core_clk insertion and skew through the hierarchy | 600 ps, 100 ps | not met: top registers 482.6 to 749.4 ps at SS after the tree on placement estimates, with the partition pins balanced at 332 to 337 ps | 2026-12-28-rtl-mends |
 | core_clk setup and hold, ccm_top routed, SS / FF | met | not met on the earlier RTL: -346.2 ps setup and -168.7 ps hold at SS, -61.9 ps setup and -209.3 ps hold at FF | 2026-12-27-top-route-3 |
 | Flat timing through the hierarchy, func, SS / FF | met; core_clk insertion 600 ps, skew 100 ps | not met on the earlier RTL: -346 ps setup and -182 ps hold at SS, -42 ps and -209 ps at FF; insertion 1,006 ps and skew 455 ps at SS | 2026-12-27-top-route-3 |
@@ -121,8 +122,9 @@ command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA
 (`sta`), Yosys with read_slang, Verilator, Icarus Verilog and KLayout, and
 rumur from Debian for `make model`. `build/` holds every result and can be a
 link to a cache folder. Each level's OpenROAD stages run at a pinned
-thread count (`CORES_ccm_port`, 4, and `CORES_ccm_top`, 8, in the Makefile),
-since a stage repeats exactly only at the same count.
+thread count (`CORES_ccm_port`, 4, and `CORES_ccm_top`, 8, in the Makefile,
+with 12 for the top's detailed route, `CORES_ccm_top_route`), since a stage
+repeats exactly only at the same count.
 
 ## Documents
 
