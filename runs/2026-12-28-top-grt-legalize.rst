@@ -91,10 +91,10 @@ Detailed route
 
 The detailed route started at 18:35 with its own pinned thread count of
 12 (CORES_ccm_top_route), since at 8 threads it took five hours in run
-2026-12-27-top-route-3 and the top runs it alone. Its iteration 0 reached
-90% after 54 minutes, with 55,439 violations and 40 GB in use on the
-machine, so 12 threads gain little over 8 in that iteration (about an hour
-there too). The route had not ended when this record was written.
+2026-12-27-top-route-3 and the top runs it alone. Its iteration 0 took 61:44
+(11:18:37 of CPU time) and left 81,368 violations, with a peak of 40.4 GB,
+so 12 threads gained little over 8 in that iteration (about an hour there
+too). The route had not ended when this record was written.
 
 Not run
 -------

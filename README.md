@@ -79,9 +79,11 @@ views has been written from a routed top of the current RTL yet.
   the mean clock arrival, so their hold at FF costs buffers that setup at
   SS cannot afford. The specification's Clocking names a core_clk pin
   nearer the partition row as the remedy.
-- The top's detailed route takes about five hours at 8 threads (42 GB),
-  and its global-route stage over three, so a rebuild of the top does not
-  fit one working session.
+- The top's detailed route took five hours at 8 threads (42 GB,
+  2026-12-27-top-route-3). At 12 threads its first iteration took as long,
+  62 minutes with 40 GB in use (2026-12-28-top-grt-legalize). Its
+  global-route stage takes about 2.8 hours, so a rebuild of the top does
+  not fit one working session.
 - The rtl group's last 13 registers (signoff/pending).
 - The top's cells are above sign-off's size bar (signoff/pending).
 - Mutant survivors on commit 5ae97ba, each argued and not removed: 7 (a
