@@ -17,6 +17,24 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-29-top-rebuild
+     - ccm_top
+     - both levels from an empty build: the top through its global-route stage, not detail-routed
+     - -67.3 placed; -82.5 after the tree; -154.6 at global route
+     - -9,743 placed; -5,715 after the tree; -20,009 at global route
+     - -60.5 ps at SS, -112.1 ps at FF at global route (not repaired in that stage)
+     - 0
+     - not routed
+     - 18,511
+   * - 2026-12-29-top-rebuild, partition
+     - ccm_port
+     - from its synthesis to GDS and views, then sign-off (SIGNOFF FAIL: setup -12.0 ps at SS on an input path; the build of 2026-12-28-rtl-mends passed)
+     - -1.4 at the final stage; -12.0 at sign-off
+     - -52.3 at sign-off
+     - +13.5 ps at sign-off
+     - 0
+     - 0 judged (sign-off's DRC group passes)
+     - 11,251
    * - 2026-12-28-top-grt-legalize
      - ccm_top
      - the global-route stage, first stopped in legalization (DPL-0036, five repair buffers out of reach), then through with a wider reach on a second try; detailed route started
