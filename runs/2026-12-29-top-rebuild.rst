@@ -72,6 +72,34 @@ cells, read +1.0 ps and stopped, since its swaps had made setup worse
 reads on this path, that would still have missed, so the change was taken
 out.
 
+On this machine the partition's flow repeats. With the change taken out,
+the ECO, ECO Vt and final stages and the views ran again (58 minutes) and gave the same
+6_final.def, 6_final.v and slow Liberty view, byte for byte. Placement run
+again from 2_3_scan.odb, the global route from 4_cts.odb and the detailed
+route from that global route, each in a scratch folder at 4 threads, wrote
+the same DEF as the build. The difference from run rtl-mends therefore
+arose outside these stages or on another machine; it was not traced
+further.
+
+The project's own checks on this partition (make lane-skew-slow
+lane-skew-fast lane-fifo-margin-slow lane-fifo-margin-fast) pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - limit
+     - slow
+     - fast
+   * - receive capture spread, lane / port
+     - 40 / 80 ps
+     - 35.7 / 57.6 ps
+     - 21.5 / 32.5 ps
+   * - transmit lane FIFO, pointer + word + offsets
+     - 1,336 ps
+     - 612.0 ps (159.1, 365.8)
+     - 309.3 ps (78.1, 184.3)
+
 Top
 ---
 

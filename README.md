@@ -103,7 +103,9 @@ views has been written from a routed top of the current RTL yet.
   folders on the same RTL and stage scripts part at the ECO stage
   (-12.5 ps and -11.4 ps before repair), and the second misses sign-off's
   setup by 12.0 ps on an input path whose cells are all SL
-  (2026-12-28-rtl-mends, 2026-12-29-top-rebuild). The cause is not found.
+  (2026-12-28-rtl-mends, 2026-12-29-top-rebuild). On one machine the
+  stages repeat byte for byte, and the cause of the difference is not
+  found.
 - The earlier layout of the top (2026-12-27-top-route-3) was made by the
   flow at commit b9176a9, its detailed route run by hand with the bound of
   17 iterations that flow/ccm_top/settings_route.tcl now holds. It used no
