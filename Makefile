@@ -389,12 +389,38 @@ check-floorplan-cases: $(P)/3_place.odb
 
 # ---------------------------------------------------------------- sign-off
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks. The partition runs whole before the top, whose check of levels
-# reads the partition's report.
-.PHONY: signoff
-signoff: port top
-	signoff run signoff/ccm_port.toml -j 4 --out $(BUILD)/signoff/ccm_port
-	signoff run signoff/ccm_top.toml -j 4 --out $(BUILD)/signoff/ccm_top
-	$(MAKE) --no-print-directory own-checks scan-flush xcheck
+# checks. The partition is signed off as soon as it is built, while the top
+# builds, and before the top, whose check of levels reads the partition's
+# report. A level that fails sign-off, or fails to build, stops none of the
+# others: each verdict is kept in build/signoff/LEVEL.rc, and make signoff
+# fails at the end if any level or check failed or did not run.
+SIGNOFF_LEVELS := ccm_port ccm_top
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+define signoff_level
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/$(1).rc
+	rc=0; signoff run signoff/$(1).toml -j 4 --out $(BUILD)/signoff/$(1) || rc=$$?; \
+	echo $$rc > $(BUILD)/signoff/$(1).rc; echo "signoff $(1): exit $$rc"
+endef
+
+signoff-ccm_port: port
+	$(call signoff_level,ccm_port)
+signoff-ccm_top: signoff-ccm_port top
+	$(call signoff_level,ccm_top)
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(addprefix $(BUILD)/signoff/,$(addsuffix .rc,$(SIGNOFF_LEVELS)))
+	@rc=0; \
+	$(MAKE) --no-print-directory -k signoff-ccm_top || rc=1; \
+	$(MAKE) --no-print-directory -k own-checks scan-flush xcheck || { echo "signoff: own checks failed"; rc=1; }; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    if [ ! -f $(BUILD)/signoff/$$level.rc ]; then echo "signoff: $$level not signed off (its build failed)"; rc=1; \
+	    elif [ "$$(cat $(BUILD)/signoff/$$level.rc)" != 0 ]; then \
+	        echo "signoff: $$level failed sign-off (exit $$(cat $(BUILD)/signoff/$$level.rc))"; rc=1; \
+	    else echo "signoff: $$level passed sign-off"; fi; \
+	done; \
+	exit $$rc
 
 include ci.mk checks.mk gatesim.mk

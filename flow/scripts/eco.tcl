@@ -16,20 +16,30 @@ read_db $build/5_route.odb
 load_rc
 file mkdir $build/reports
 
-# A level whose route is not clean yet goes on to the final stage as routed
-if {[info exists eco_repair] && !$eco_repair} {
-    if {![info exists ::env(ECO_STEP)]} {
-        file copy -force $build/5_route.odb $build/5_3_eco.odb
-        file mtime $build/5_3_eco.odb [clock seconds]
-        stage_done eco
-    }
-    exit
-}
-
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/5_route.spef
+    exit
+}
+
+# The routed database goes on as a copy of its file, with its parasitics,
+# which the ECO Vt stage reads; both are dated now so that make sees the
+# stage done
+proc keep_routed {} {
+    if {![file exists $::build/5_route.spef]} {
+        error "ECO: $::build/5_route.spef missing, the extraction session has not run"
+    }
+    file copy -force $::build/5_route.spef $::build/5_3_eco.spef
+    file copy -force $::build/5_route.odb $::build/5_3_eco.odb
+    file mtime $::build/5_3_eco.spef [clock seconds]
+    file mtime $::build/5_3_eco.odb [clock seconds]
+}
+
+# A level whose route is not clean yet goes on to the ECO Vt stage as routed
+if {[info exists eco_repair] && !$eco_repair} {
+    keep_routed
+    stage_done eco
     exit
 }
 
@@ -93,12 +103,6 @@ set worst_hold [worst_slack_of min]
 lassign [slew_misses] clock_slew_pins data_slew_pins
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d clock pins over %.0f ps, %d slew violations" \
           $worst_setup $worst_hold $clock_slew_pins $eco_clock_slew $data_slew_pins]
-# The routed database goes on as a copy of its file, dated now so that
-# make sees the stage done
-proc keep_routed {} {
-    file copy -force $::build/5_route.odb $::build/5_3_eco.odb
-    file mtime $::build/5_3_eco.odb [clock seconds]
-}
 if {$worst_setup >= 0 && $worst_hold >= 0 && $clock_slew_pins == 0 && $data_slew_pins == 0} {
     keep_routed
     stage_done eco
@@ -263,9 +267,9 @@ check_antennas -report_file $build/reports/antennas_eco.txt
 connect_supplies
 write_db $build/5_3_eco_repaired.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
+write_spef $build/5_3_eco_repaired.spef
 foreach scene [dict keys $corners] {
-    read_spef -corner $scene $build/5_3_eco.spef
+    read_spef -corner $scene $build/5_3_eco_repaired.spef
 }
 report_stage_timing eco_out
 set repaired_setup [worst_slack_of max]
@@ -275,7 +279,9 @@ puts [format "ECO: repaired worst setup %.1f ps, worst hold %.1f ps, %d clock pi
           $repaired_setup $repaired_hold $repaired_clock_slew $eco_clock_slew $repaired_data_slew]
 if {$repaired_setup >= $worst_setup && $repaired_hold >= $worst_hold
     && $repaired_clock_slew + $repaired_data_slew <= $clock_slew_pins + $data_slew_pins} {
+    file copy -force $build/5_3_eco_repaired.spef $build/5_3_eco.spef
     file copy -force $build/5_3_eco_repaired.odb $build/5_3_eco.odb
+    file mtime $build/5_3_eco.spef [clock seconds]
     file mtime $build/5_3_eco.odb [clock seconds]
     puts "ECO: repaired block kept"
 } else {

@@ -120,10 +120,16 @@ puts [format "ECO Vt: worst setup %.1f ps, from inputs %.1f ps, worst hold %.1f 
 
 if {[needs_swaps]} {
     set before [layout_of $block]
+    set before_masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_masters [$inst getName] [[$inst getMaster] getName]
+    }
     # repair_timing with its Vt-swap move alone crashes here, so cells on
     # the failing paths go to the fastest flavour that the level allows,
     # a round at a time, until setup meets the margin
     set database [ord::get_db]
+    # Each swapped cell's master before its swap
+    set swapped [dict create]
     for {set round 0} {$round < 20 && [needs_swaps]} {incr round} {
         set swaps 0
         foreach name [short_path_instances] {
@@ -138,6 +144,9 @@ if {[needs_swaps]} {
             set faster [$database findMaster ${base}_ASAP7_75t_SL]
             if {$faster ne "NULL" && [llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]
                 && ![barred ${base}_ASAP7_75t_SL]} {
+                if {![dict exists $swapped $name]} {
+                    dict set swapped $name $master
+                }
                 $inst swapMaster $faster
                 incr swaps
             }
@@ -146,6 +155,29 @@ if {[needs_swaps]} {
             $round $swaps [worst_slack_of max] [worst_input_slack]]
         if {$swaps == 0} {
             break
+        }
+    }
+
+    # Swaps that leave setup or hold worse than before are all undone, and
+    # the block goes on as the ECO stage left it
+    set swapped_setup [worst_slack_of max]
+    set swapped_hold [worst_slack_of min]
+    puts [format "ECO Vt: after the swaps worst setup %.1f ps, worst hold %.1f ps" $swapped_setup $swapped_hold]
+    if {$swapped_setup < $worst_setup || $swapped_hold < min($worst_hold, 0.0)} {
+        dict for {name master} $swapped {
+            [$block findInst $name] swapMaster [$database findMaster $master]
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne [dict get $before_masters [$inst getName]]} {
+                error "ECO Vt: [$inst getName] is [[$inst getMaster] getName] after the undo, [dict get $before_masters [$inst getName]] before the swaps"
+            }
+        }
+        set undone_setup [worst_slack_of max]
+        set undone_hold [worst_slack_of min]
+        puts [format "ECO Vt: swaps made timing worse, %d swaps undone: worst setup %.1f ps, worst hold %.1f ps" \
+            [dict size $swapped] $undone_setup $undone_hold]
+        if {abs($undone_setup - $worst_setup) > 0.05 || abs($undone_hold - $worst_hold) > 0.05} {
+            error "ECO Vt: undoing the swaps did not give back the timing before them"
         }
     }
 
@@ -161,13 +193,6 @@ if {[needs_swaps]} {
         if {[dict get $after $name] ne $shape} {
             error "ECO Vt: $name changed beyond its flavour: $shape against [dict get $after $name]"
         }
-    }
-
-    set swapped_setup [worst_slack_of max]
-    set swapped_hold [worst_slack_of min]
-    puts [format "ECO Vt: after the swaps worst setup %.1f ps, worst hold %.1f ps" $swapped_setup $swapped_hold]
-    if {$swapped_setup < $worst_setup || $swapped_hold < min($worst_hold, 0.0)} {
-        error "ECO Vt: swaps made timing worse"
     }
 }
 

@@ -143,7 +143,8 @@ views has been written from a routed top of the current RTL yet.
 | `make model` | the Murphi models (outside CI) |
 | `make port`, `make top` | the flow of one level to its final database, GDS and views; each stage restarts only when the content of its inputs changes |
 | `make port-abstract-grt` | the partition's views from its global route, on which the top is placed, given its tree and routed while the partition is detail-routed |
-| `make signoff` | every level to GDS, `signoff run` on the partition and then the top, and the project's own checks (hours; outside CI) |
+| `make signoff` | every level to GDS, `signoff run` on the partition as soon as it is built and on the top after it, and the project's own checks; a level that fails to build or to sign off stops neither the other level nor the own checks, and make fails at the end, naming each level's verdict (hours; outside CI) |
+| `make signoff-ccm_port`, `make signoff-ccm_top` | one level's flow and its `signoff run` (the top's after the partition's) |
 | `make own-checks` | flat timing, receive capture spread (partition and block pins), transmit lane FIFO margin, utilization, channels and SLVT share on the final views |
 | `make scan-flush`, `make xcheck` | scan shift through every chain, and the four-state reset check |
 | `make own-checks-cases`, `make gatesim-cases` | each own check must fail on its bad input in tests/cases |
