@@ -17,6 +17,24 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-30-eco-chain
+     - ccm_top
+     - from an empty build through the tree stage; ECO and ECO Vt on a stand-in (tree-stage database, parasitics estimated from placement)
+     - -71.4 placed; -121.6 after the tree; -94.4 on the stand-in after ECO Vt
+     - -11,091 placed; -7,186 after the tree
+     - met at both corners after the tree
+     - not routed
+     - not routed
+     - not read
+   * - 2026-12-30-eco-chain, partition
+     - ccm_port
+     - from an empty build through the detailed route; a scratch copy through ECO (no repair), ECO Vt and final
+     - -12.5 entering the ECO stage; +10.5 after ECO Vt on the scratch copy
+     - not read
+     - 6.2 ps entering the ECO stage, 4.8 ps after ECO Vt (two corners in one session)
+     - 0
+     - 0 after the detailed route
+     - not read
    * - 2026-12-29-top-rebuild
      - ccm_top
      - both levels from an empty build: the top through its global-route stage, not detail-routed

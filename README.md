@@ -27,6 +27,11 @@ stopped in its detailed route. The top's rows below that name a routed
 top are of the earlier RTL. Every miss stands in signoff/pending with its
 figure and run.
 
+No run of `make signoff` has ended on the current flow. The top's stages
+after its detailed route (ECO, ECO Vt, final, GDS and views) have not run
+on a routed top of this flow; its ECO and ECO Vt stages have run only on a
+stand-in with no routed wires (2026-12-30-eco-chain).
+
 ## Targets and results
 
 Figures name the run that made them (runs/README.rst). SS and FF are the
@@ -105,7 +110,10 @@ views has been written from a routed top of the current RTL yet.
   setup by 12.0 ps on an input path whose cells are all SL
   (2026-12-28-rtl-mends, 2026-12-29-top-rebuild). On one machine the
   stages repeat byte for byte, and the cause of the difference is not
-  found.
+  found. A third build, on another machine, entered the ECO stage at
+  -12.5 ps with one clock leaf to split, as the first had, and its top
+  came out of placement at -71.4 ps and of the tree at -121.6 ps, against
+  -67.3 ps and -82.5 ps in 2026-12-29-top-rebuild (2026-12-30-eco-chain).
 - The earlier layout of the top (2026-12-27-top-route-3) was made by the
   flow at commit b9176a9, its detailed route run by hand with the bound of
   17 iterations that flow/ccm_top/settings_route.tcl now holds. It used no
