@@ -156,3 +156,6 @@ stubs, ``make -j4 signoff``:
 
 Picture: runs/ccm_port_route_eco_chain.png, the partition after its
 detailed route in this run.
+
+CI (``.ci/run`` in a fresh clone, HOME an empty folder) passed on
+b032cd4 in 1,412 s on this machine: 8 passed, 0 failed.
