@@ -8,16 +8,17 @@ started from an empty build (/var/cache, linked by hand) with
 ``make -j3 port top-cts``. This machine ran the stages 1.5 to 2.7 times
 slower than the machine of run 2026-12-29-top-rebuild (the host took
 about a quarter of the guest's CPU time, read from /proc/stat), so the
-partition's ECO had not ended when the run was written up, and the top
-was not taken past its tree stage.
+partition's sign-off run had not ended when the run was written up, and
+the top was not taken past its tree stage.
 
 What was run, and what was not
 ------------------------------
 
 Run:
 
-- the partition through its detailed route, and its ECO stage (still
-  running at the time of writing, see *Partition*);
+- the partition to its final stage, GDS and views, by the flow of
+  b032cd4 (see *Partition*); ``make signoff-ccm_port`` was started on it
+  and had not ended at the time of writing;
 - the top through its tree stage;
 - on a scratch copy of the routed partition, the ECO stage with the top's
   setting (``eco_repair 0``), then ECO Vt and the final stage;
@@ -32,8 +33,9 @@ Run:
 
 Not run: the top's global and detailed route, its ECO, ECO Vt and final
 stages on a routed top, its GDS, views and own checks; ``signoff run`` on
-either level; ``make signoff`` end to end. The partition's sign-off figure
-stays that of run 2026-12-29-top-rebuild.
+the top; ``make signoff`` end to end. No sign-off run on the partition
+ended in this run, so its sign-off figure stays that of run
+2026-12-29-top-rebuild.
 
 Partition
 ---------
@@ -55,7 +57,19 @@ made 633 cells new or resized and 1,209 nets to route again; its detailed
 route stopped on DRT-1231 (u_ingress/u_dathdr_queue row 42) and routed
 every net again from its guides. Run 2026-12-28-rtl-mends entered the
 stage at -12.5 ps with one leaf split, run 2026-12-29-top-rebuild at
--11.4 ps with none.
+-11.4 ps with none. The stage took 6,468.5 s and 14.1 GB::
+
+    ECO: repaired worst setup -11.6 ps, worst hold 14.0 ps, 0 clock pins over 60 ps, 0 slew violations
+    ECO: repaired block kept
+    ECO Vt: worst setup -11.6 ps, from inputs 10.6 ps, worst hold 14.0 ps
+    ECO Vt: round 0, 50 cells to SL, worst setup 12.3 ps, from inputs 21.1 ps
+    ECO Vt: after the swaps worst setup 12.3 ps, worst hold 14.0 ps
+
+The final stage's corner timing, one corner a session: core_clk, rx_fclk,
+tx_clk and ring_clk met at SS and FF, worst core_clk setup +12.3 ps at SS
+(u_tx_link/pick_entry[0] to send_crc[13]); transmit window 40.4 ps setup
+and 50.3 ps hold slack at SS, 38.4 ps and 84.3 ps at FF. These are the
+flow's readings, not sign-off's.
 
 Top
 ---

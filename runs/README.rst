@@ -28,10 +28,10 @@ is standard-cell area without fill.
      - not read
    * - 2026-12-30-eco-chain, partition
      - ccm_port
-     - from an empty build through the detailed route; a scratch copy through ECO (no repair), ECO Vt and final
-     - -12.5 entering the ECO stage; +10.5 after ECO Vt on the scratch copy
+     - from an empty build to final, GDS and views; a scratch copy through ECO (no repair), ECO Vt and final; sign-off not ended
+     - -12.5 entering the ECO stage; -11.6 after its repair; +12.3 after ECO Vt and at final (flow's reading at SS); +10.5 after ECO Vt on the scratch copy
      - not read
-     - 6.2 ps entering the ECO stage, 4.8 ps after ECO Vt (two corners in one session)
+     - 6.2 ps entering the ECO stage, 14.0 ps after its repair and after ECO Vt; 4.8 ps after ECO Vt on the scratch copy (two corners in one session)
      - 0
      - 0 after the detailed route
      - not read
