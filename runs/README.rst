@@ -17,6 +17,15 @@ is standard-cell area without fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - 2026-12-30-signoff-run
+     - ccm_port, ccm_top
+     - make signoff in the build of 2026-12-30-eco-chain: partition ECO Vt to sign-off (SIGNOFF PASS once the stale pending row was removed); top global-route stage, detailed route stopped in its second iteration
+     - ccm_port +10.3 at sign-off; ccm_top -234.9 at global route
+     - ccm_top -19,680 at global route
+     - ccm_port +14.0 ps at sign-off; ccm_top -32.6 ps at SS, -65.3 ps at FF at global route
+     - 0
+     - ccm_port 0 judged; ccm_top 80,353 after detailed-route iteration 0
+     - ccm_port 11,256
    * - 2026-12-30-eco-chain
      - ccm_top
      - from an empty build through the tree stage; ECO and ECO Vt on a stand-in (tree-stage database, parasitics estimated from placement)

@@ -10,27 +10,26 @@ partition `ccm_port` is hardened once and placed four times in `ccm_top`.
 
 ![ccm_top placed on the 1.6:1 outline (run 2026-12-28-rtl-mends), SRAMs and partitions in grey](runs/ccm_top_placed_mends.png)
 
-The design is **not signed off**. The partition `ccm_port` was routed to
-GDS on the current RTL and signed off in run 2026-12-28-rtl-mends (SIGNOFF
-PASS), but the current flow, run again from an empty build, gives a
-partition that misses setup by 12.0 ps at SS (2026-12-29-top-rebuild).
+The design is **not signed off**. The partition `ccm_port` is signed off
+on the current RTL and flow (SIGNOFF PASS, run 2026-12-30-signoff-run):
+built from an empty build by `make signoff`'s partition stages, it gave
+the same sign-off figures as the build of run 2026-12-28-rtl-mends.
 
 The top `ccm_top` has been routed to GDS once, in run
 2026-12-27-top-route-3, on the RTL of commit ab91b53 (flow of commit
 b9176a9), with timing, clock insertion and three shorts missed. Neither
 mend of the RTL since then, mesh_in_ready at rest (commit 8bbcd0e) and the
 data buffer's ready wait (commit 5ae97ba), is in any layout of the top.
-The layout of the top on the current RTL has not finished: the latest run
-(2026-12-29-top-rebuild) stopped at the end of its global-route stage,
-before the detailed route, and the run before it (2026-12-28-top-grt-legalize)
-stopped in its detailed route. The top's rows below that name a routed
-top are of the earlier RTL. Every miss stands in signoff/pending with its
-figure and run.
-
-No run of `make signoff` has ended on the current flow. The top's stages
-after its detailed route (ECO, ECO Vt, final, GDS and views) have not run
-on a routed top of this flow; its ECO and ECO Vt stages have run only on a
-stand-in with no routed wires (2026-12-30-eco-chain).
+The layout of the top on the current RTL has not finished, and no run of
+`make signoff` has ended on the current flow: the latest
+(2026-12-30-signoff-run) signed off the partition, took the top through
+its global-route stage and was stopped in the top's detailed route, which
+takes about five hours alone. The top's stages after its detailed route
+(ECO, ECO Vt, final, GDS, views and sign-off) have not run on a routed top
+of this flow; its ECO and ECO Vt stages have run only on a stand-in with
+no routed wires (2026-12-30-eco-chain). The top's rows below that name a
+routed top are of the earlier RTL. Every miss stands in signoff/pending
+with its figure and run.
 
 ## Targets and results
 
@@ -42,31 +41,30 @@ slow and fast corners, each timed alone.
 | Mesh drain, workload | at least 950 flits per 1000 cycles | 1000 | bench `+test=workload`, sign-off's bench group on commit 5ae97ba |
 | Mutants, ccm_top, all draw / control draw | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20); survivors under *Open items* | sign-off's mutants group on commit 5ae97ba |
 | Coverage, lines / branches | 90% / 90% | 99.92% / 99.52% (ccm_top) | sign-off's coverage group on commit 5ae97ba |
-| ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,942 | 2026-12-28-rtl-mends |
-| core_clk setup and hold, ccm_port routed, sign-off | met | met: setup +10.3 ps at SS (input up_dathdr_pop), hold +14.0 ps at FF and +28.9 ps at SS | 2026-12-28-rtl-mends |
-| core_clk setup and hold, ccm_port rebuilt by the current flow, sign-off | met | not met: setup -12.0 ps at SS (up_dathdr_pop into u_dathdr_queue, 11 endpoints), hold +13.5 ps; every other group passed | 2026-12-29-top-rebuild |
-| tx_fclk window, ccm_port routed | within 120 ps of the falling edge | met: 40.4 ps setup and 50.3 ps hold slack at SS, 38.4 ps and 84.3 ps at FF | 2026-12-28-rtl-mends |
-| Transmit lane FIFO margin, ccm_port routed (specification, Sizes and margins) | d_ptr + d_data + clock offsets within 1,336 ps at depth 4 | 624.8 ps at SS, 316.2 ps at FF (d_ptr 160.4 ps, d_data 375.9 ps at SS, each bounded at 500 ps) | 2026-12-28-rtl-mends, `make lane-fifo-margin-slow lane-fifo-margin-fast` |
-| Receive capture spread at the partition's pins, lane and port | 40 ps, 80 ps | 37.8 ps and 57.8 ps at SS, 22.9 ps and 32.3 ps at FF | 2026-12-28-rtl-mends, `make lane-skew-slow lane-skew-fast` |
-| core_clk port skew and clock slew, ccm_port, sign-off | 44.4 ps, 60 ps | 40.5 ps at SS, 29.9 ps at TT, 23.4 ps at FF; clock slew 50.0 ps | 2026-12-28-rtl-mends |
-| IR drop, ccm_port | 0.8% | 0.26% VDD, 0.27% VSS | 2026-12-28-rtl-mends |
-| Power, ccm_port, workload at SS | | 14.40 mW | 2026-12-28-rtl-mends |
-| Mutants, ccm_port's draw | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | 2026-12-28-rtl-mends |
-| Cells, ccm_port, sign-off's count | at most 78,000 | 51,990 (buffers and ties aside); 11,256 um2 of cells | 2026-12-28-rtl-mends |
+| ccm_port cells (synthesis) | planned 26,000; sign-off bar 78,000 | 55,942 | 2026-12-30-signoff-run |
+| core_clk setup and hold, ccm_port routed, sign-off | met | met: setup +10.3 ps at SS (input up_dathdr_pop), hold +14.0 ps at FF and +28.9 ps at SS | 2026-12-30-signoff-run |
+| tx_fclk window, ccm_port routed | within 120 ps of the falling edge | met: 40.4 ps setup and 50.3 ps hold slack at SS, 38.4 ps and 84.3 ps at FF | 2026-12-30-signoff-run |
+| Transmit lane FIFO margin, ccm_port routed (specification, Sizes and margins) | d_ptr + d_data + clock offsets within 1,336 ps at depth 4 | 624.8 ps at SS, 316.2 ps at FF (d_ptr 160.4 ps, d_data 375.9 ps at SS, each bounded at 500 ps) | 2026-12-30-signoff-run, `make lane-fifo-margin-slow lane-fifo-margin-fast` |
+| Receive capture spread at the partition's pins, lane and port | 40 ps, 80 ps | 37.8 ps and 57.8 ps at SS, 22.9 ps and 32.3 ps at FF | 2026-12-30-signoff-run, `make lane-skew-slow lane-skew-fast` |
+| core_clk port skew and clock slew, ccm_port, sign-off | 44.4 ps, 60 ps | 40.5 ps at SS, 29.9 ps at TT, 23.4 ps at FF; clock slew 50.0 ps | 2026-12-30-signoff-run |
+| IR drop, ccm_port | 0.8% | 0.26% VDD, 0.27% VSS | 2026-12-30-signoff-run |
+| Power, ccm_port, workload at SS | | 14.40 mW | 2026-12-30-signoff-run |
+| Mutants, ccm_port's draw | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | 2026-12-30-signoff-run |
+| Cells, ccm_port, sign-off's count | at most 78,000 | 51,990 (buffers and ties aside); 11,256 um2 of cells | 2026-12-30-signoff-run |
 | ccm_top cells (synthesis, partitions apart) | planned 18,000; sign-off bar 54,000 | 98,421 | 2026-12-25-top-placement-5; listed in signoff/pending, see the specification's "Cell counts" |
 | ccm_top against the RTL (sign-off's rtl group) | every register and macro input equal | 13 of 19,425 registers differ (scratch synthesis of the current script) | 2026-12-28-rtl-mends |
-| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | not met: -67.3 ps, 369 endpoints, -9.7 ns | 2026-12-29-top-rebuild |
-| core_clk setup and hold, ccm_top after the tree, SS / FF | met | not met: -82.5 ps setup at SS (358 endpoints, -5.7 ns), worst from mesh_in_data into the mesh interface; hold -1.1 ps at SS on one endpoint, met at FF; setup met at FF | 2026-12-29-top-rebuild |
-| core_clk setup and hold, ccm_top at global route, SS / FF | met | not met: -154.6 ps setup at SS (585 endpoints, -20.0 ns), hold -60.5 ps at SS and -112.1 ps at FF (not repaired in that stage); core_clk latency 527.9 to 820.9 ps at SS | 2026-12-29-top-rebuild |
-| core_clk insertion and skew through the hierarchy | 600 ps, 100 ps | not met: top registers 493.2 to 745.5 ps at SS after the tree on placement estimates | 2026-12-29-top-rebuild |
+| core_clk setup at placement, ccm_top, SS | WNS no worse than -44 ps | not met: -71.4 ps, 395 endpoints, -11.1 ns | 2026-12-30-eco-chain |
+| core_clk setup and hold, ccm_top after the tree, SS / FF | met | not met: -121.6 ps setup at SS (443 endpoints, -7.2 ns), worst from mesh_in_data into the mesh interface; setup met at FF, hold met at both | 2026-12-30-eco-chain |
+| core_clk setup and hold, ccm_top at global route, SS / FF | met | not met: -234.9 ps setup at SS (610 endpoints, -19.7 ns), worst from the data buffer's write stage into an SRAM's write data; hold -32.6 ps at SS and -65.3 ps at FF (not repaired in that stage); setup met at FF | 2026-12-30-signoff-run |
+| core_clk insertion and skew through the hierarchy | 600 ps, 100 ps | not met: top registers 482.6 to 749.4 ps at SS after the tree on placement estimates, 504.4 to 813.1 ps at global route | 2026-12-30-eco-chain, 2026-12-30-signoff-run |
 | core_clk setup and hold, ccm_top routed, SS / FF | met | not met on the earlier RTL: -346.2 ps setup and -168.7 ps hold at SS, -61.9 ps setup and -209.3 ps hold at FF | 2026-12-27-top-route-3 |
 | Flat timing through the hierarchy, func, SS / FF | met; core_clk insertion 600 ps, skew 100 ps | not met on the earlier RTL: -346 ps setup and -182 ps hold at SS, -42 ps and -209 ps at FF; insertion 1,006 ps and skew 455 ps at SS | 2026-12-27-top-route-3 |
 | Flat timing through the hierarchy, shift, SS / FF | met | not met on the earlier RTL: setup met; hold -139 ps at SS and -209 ps at FF on core_clk, -3 ps and -11 ps on rx_fclk | 2026-12-27-top-route-3 |
 | Detailed route, ccm_top | no violation | 3 M2 shorts after 18 iterations, which fail LVS (earlier RTL) | 2026-12-27-top-route-3 |
 | Receive capture at the block's pins, lane and port | 40 ps, 80 ps | not measured on a routed top; 20.0 ps and 34.5 ps at SS with the top's wires estimated from placement (a trial of the script) | 2026-12-28-rtl-mends |
 | IR drop, ccm_top | 2.2% | not measured | |
-| Scan flush, every chain | all chains shift | ccm_port 6 of 6 on the placed partition of 2026-12-28-rtl-mends; ccm_top 29 of 29 on an earlier netlist | `tb/scan/run_scan_flush.sh` |
-| Four-state reset check | no control output unknown | 0 unknown at both levels | `make xcheck` |
+| Scan flush, every chain | all chains shift | ccm_port 6 of 6 on the final netlist; ccm_top 29 of 29 on the tree-stage database, with the partition's final netlist | 2026-12-30-signoff-run, `make scan-flush` |
+| Four-state reset check | no control output unknown | 0 unknown at both levels | 2026-12-30-signoff-run, `make xcheck` |
 | Protocol model check | no error, each under 5 minutes | pass | `make model` |
 
 ## Hand-off
@@ -95,25 +93,24 @@ views has been written from a routed top of the current RTL yet.
   SS cannot afford. The specification's Clocking names a core_clk pin
   nearer the partition row as the remedy.
 - The top's detailed route took five hours at 8 threads (42 GB,
-  2026-12-27-top-route-3). At 12 threads its first iteration took as long,
-  62 minutes with 40 GB in use (2026-12-28-top-grt-legalize). From an
-  empty build the top reaches the end of its global-route stage in about
-  3.6 hours (2026-12-29-top-rebuild), so a rebuild of the top does not fit
-  one working session.
+  2026-12-27-top-route-3); at 12 threads its first iteration took 70
+  minutes (2026-12-30-signoff-run). The top's global-route stage took
+  3.1 hours in that run, so the top's stages from global route to
+  sign-off do not fit one working session.
 - The top's setup repair at global route ends on the data buffer's path
   from the partitions' up_dat_valid through each SRAM's arbitration to
   up_dat_ready, which the ready-wait mend brought in: -144 ps after 40
   iterations and no better in 3,460 more (2026-12-29-top-rebuild).
-- The current flow does not repeat its partition: two builds from empty
-  folders on the same RTL and stage scripts part at the ECO stage
-  (-12.5 ps and -11.4 ps before repair), and the second misses sign-off's
-  setup by 12.0 ps on an input path whose cells are all SL
-  (2026-12-28-rtl-mends, 2026-12-29-top-rebuild). On one machine the
-  stages repeat byte for byte, and the cause of the difference is not
-  found. A third build, on another machine, entered the ECO stage at
-  -12.5 ps with one clock leaf to split, as the first had, and its top
-  came out of placement at -71.4 ps and of the tree at -121.6 ps, against
-  -67.3 ps and -82.5 ps in 2026-12-29-top-rebuild (2026-12-30-eco-chain).
+- The flow does not repeat from one machine to another. Of three builds
+  of the partition from empty folders on the same RTL and stage scripts,
+  the first and third entered the ECO stage at -12.5 ps and gave the same
+  sign-off figures (2026-12-28-rtl-mends, 2026-12-30-signoff-run); the
+  second entered it at -11.4 ps and missed sign-off's setup by 12.0 ps
+  on an input path (2026-12-29-top-rebuild). On one machine the stages
+  repeat byte for byte, and the cause of the difference is not found.
+  The top, on the same RTL and scripts, came out of placement at -71.4 ps
+  and of the tree at -121.6 ps (2026-12-30-eco-chain), against -67.3 ps
+  and -82.5 ps (2026-12-29-top-rebuild).
 - The earlier layout of the top (2026-12-27-top-route-3) was made by the
   flow at commit b9176a9, its detailed route run by hand with the bound of
   17 iterations that flow/ccm_top/settings_route.tcl now holds. It used no
